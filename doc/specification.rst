@@ -1,0 +1,365 @@
+Arcachon-DBF specification
+==========================
+
+Arcachon-DBF is the deblocking filter of a four-core H.264 decoder for
+broadcast. Four decoding cores reconstruct whole macroblock-pair rows of one
+MBAFF picture and send each pair to this block, which filters every edge as
+clause 8.7 of ITU-T H.264 defines and sends the filtered samples to the
+frame-store writer. It is one flat block, ``dbf``, in IHP SG13G2 with 16 of the
+kit's SRAM macros, clocked at 135 MHz. The ports, header and registers are in
+the interface document (Arcachon-DBF interface); this document covers how the
+block works inside.
+
+Normal operation
+----------------
+
+Software writes CTRL with the core count and ENABLE. The block then returns
+one credit to each core. A core sends a pair (52 beats) into its own slot of
+the pair buffer. The row scheduler decides which waiting pair may start, from
+the lag rule below, and hands it to the edge sequencer. The sequencer reads
+the header and the blocks from the pair buffer, the neighbours' samples from
+the left context and the line buffer, drives the vertical and the horizontal
+edge filter, and sends every block as soon as no later edge can change it.
+The slot is freed (and its credit returned) once its last block is read, so
+the core can send its next pair while the current one is still being
+filtered.
+
+A pair is filtered in two phases that overlap between pairs. The vertical
+phase filters all vertical edges of MB 0, then of MB 1, and writes the
+results into the block store. The horizontal phase reads the block store and
+filters the horizontal edges of the same macroblock while the vertical phase
+already works on the next macroblock.
+
+Pairs and throughput
+--------------------
+
+Per pair, the vertical unit performs 48 block-edge operations (each MB: 16
+luma, 8 chroma) and the horizontal unit 48, or 56 when MB 0 has the mixed top
+edge. One operation filters four sample lines, so with ``FILTER_LINES`` = 4 an
+operation takes one cycle. Each unit also spends four flush cycles per
+component group to write out the last block of each chain, so a macroblock
+takes 32 cycles in the vertical unit and 32 to 40 in the horizontal unit.
+
+Pair buffer port B is the binding resource (design review finding R14). It
+delivers 64 words per pair: 4 header words, 48 blocks and 12 left-context
+words. The header and left context are read while the horizontal phase of the
+previous pair runs, and the blocks during the vertical phase. Because the
+block store holds one macroblock, the vertical phase of a macroblock may start
+only ``STORE_LEAD`` = 8 cycles after the horizontal phase of the previous
+macroblock has started (see Block store), so the steady-state period is about
+two times (32 + 3 + 8) = 86 cycles per pair, plus stalls. The budget is 112
+cycles per pair (1.2 million pairs per second at 135 MHz against 0.98 million
+needed for eight 1080i60 services). The workload run of the testbench measures
+the figure.
+
+With ``FILTER_LINES`` = 2 every operation takes two cycles (a step) and the
+period roughly doubles to about 170 cycles, which rates the chip for four
+services. ``FILTER_LINES`` = 3 also takes two cycles per operation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress writer
+     - ``dbf_ingress``
+     - skid buffer, header parse, per-core arrival position, pair buffer port A (with the sequencer's left-context writes first), credits
+   * - Row scheduler
+     - ``dbf_sched``
+     - per-core column counters, leading-core pointer, lag check, round-robin pick
+   * - Edge sequencer
+     - ``dbf_seq``
+     - pair context, vertical-phase and horizontal-phase sequencing, bS and QP per line, pair buffer port B, line-buffer requests, egress pushes
+   * - Vertical edge filter
+     - ``dbf_vfilt``
+     - ``FILTER_LINES`` line filters on block rows
+   * - Horizontal edge filter
+     - ``dbf_hfilt``
+     - ``FILTER_LINES`` line filters on block columns
+   * - Line filter
+     - ``dbf_line_filter``
+     - one sample line: alpha, beta and tC0 tables, decisions, normal and strong filters
+   * - Transposes
+     - ``dbf_transpose``
+     - block store between the units, column reads for the horizontal unit, forwarded partial blocks
+   * - Reorder network
+     - ``dbf_reorder``
+     - line-buffer capture and staging, left, right and top line stores, field/frame line select, write-back assembly
+   * - Egress
+     - ``dbf_egress``
+     - output FIFO with two push ports, valid/ready
+   * - Register block
+     - ``dbf_regs``
+     - CTRL, IRQ_ENABLE, PAIR_COUNT, status
+   * - Register port
+     - ``dbf_regport``
+     - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
+   * - Memory wrappers
+     - ``dbf_pb_ram``, ``dbf_lb_ram``
+     - SRAM instances, tie-offs
+   * - Cell wrappers
+     - ``dbf_clock_gate``, ``dbf_sync``, ``dbf_reset_sync``
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+Memories
+--------
+
+Pair buffer
+~~~~~~~~~~~
+
+Four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` side by side form one 256 x 128
+memory (bank ``b`` holds bits ``32b+31`` to ``32b``). Port A writes, port B
+reads. The bit mask is tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - ``64c`` to ``64c+3``
+     - header of the pair in slot ``c``
+   * - ``64c+4`` to ``64c+51``
+     - its 48 blocks, in link order
+   * - ``64c+52`` to ``64c+57``
+     - left context, luma: pair lines ``4w`` to ``4w+3``, columns 12 to 15, for word ``w`` = 0 to 5
+   * - ``64c+58`` to ``64c+60``
+     - left context, Cb: chroma lines ``4w`` to ``4w+3``, columns 4 to 7
+   * - ``64c+61`` to ``64c+63``
+     - left context, Cr, likewise
+
+The left context is written by a core's pair ``(r, x)`` at its end and read
+by the same core's next pair ``(r, x+1)`` at its start. It always holds frame
+lines, whatever the field mode of either pair, and has the 4x4 block layout of
+the link.
+
+Line buffer
+~~~~~~~~~~~
+
+Twelve ``RM_IHPSG13_1P_256x64_c2_bm_bist``, one per pair line: macros 0 to 7
+hold luma lines 24 to 31, macros 8 to 11 chroma lines 12 to 15. Words ``2x``
+and ``2x+1`` belong to pair column ``x`` (240 of the 256 words are used).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word ``2x``
+     - Word ``2x+1``
+   * - luma
+     - columns 0 to 7 (column ``k`` in bits ``8k+7`` to ``8k``)
+     - columns 8 to 15
+   * - chroma
+     - Cb columns 0 to 3 (bits 31:0), Cr columns 0 to 3 (bits 63:32)
+     - Cb columns 4 to 7, Cr columns 4 to 7
+
+So word ``2x+1`` holds exactly the samples that the left edge of pair
+``x+1`` reads and changes (luma columns 12 to 15 in bits 63:32, chroma columns
+4 to 7 in both halves). Per pair there are three reads and three writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - When
+     - Condition
+   * - read ``2x-1``
+     - start of the vertical phase
+     - ``x`` > 0
+   * - read ``2x``, ``2x+1``
+     - start of the horizontal phase
+     - ``R`` > 0
+   * - write ``2x-1`` under mask (luma bits 63:32, chroma all)
+     - end of the vertical phase
+     - ``x`` > 0 and ``R`` < ``H``-1
+   * - write ``2x``, ``2x+1`` in full
+     - end of the horizontal phase
+     - always
+
+The bottom rows are written in the last pair row too (design review R4 and
+the second review's case 2), so the next pair's left edge finds columns 12
+to 15 there. Row 0 of the next picture overwrites them later without reading
+them.
+
+Each macro's data crosses its channel 32 bits at a time. A read is captured
+in a 64-bit register at the macro and moved to the band in two cycles; a
+write is assembled in two cycles in a 64-bit register at the macro and
+written in the third.
+
+Datapath
+--------
+
+Line numbering
+~~~~~~~~~~~~~~
+
+The datapath works in each macroblock's own lines. Pair line numbering and
+the mapping from macroblock lines are those of the interface document
+(Picture and pair geometry). Blocks in the block store are 4x4 blocks of MB
+lines. The left, right and top line stores and the bottom staging register
+are indexed by pair line, which makes the field/frame conversion a choice of
+index only.
+
+Vertical phase
+~~~~~~~~~~~~~~
+
+For each macroblock the sequencer issues the luma operations in the order
+edge ``e`` = 0 to 3, and within an edge block row ``j`` = 0 to 3, so that
+consecutive operations of one block row are four cycles apart. Operation
+``(e, j)`` takes q from block ``(j, e)`` of the pair buffer and p from the left
+line store (``e`` = 0, the four pair lines of MB lines ``4j`` to ``4j+3``) or
+from the forwarded result of operation ``(e-1, j)``. The p result of ``e`` = 0
+goes back to the left line store, the other p results to block ``(j, e-1)``
+of the block store, and four flush cycles write the q results of ``e`` = 3.
+Chroma follows with ``e`` = 0 to 1 over the four chains (Cb row 0, Cb row 1,
+Cr row 0, Cr row 1), then four flush cycles.
+
+bS per line comes from the header as the interface document sets out, and is
+forced to 0 at ``x`` = 0. QPs and indexA, indexB are computed per line by the
+sequencer from the header.
+
+Horizontal phase
+~~~~~~~~~~~~~~~~
+
+For each macroblock, operations run edge ``e`` = 0 to 3 over block columns
+``i`` = 0 to 3, four cycles apart within a column. Operation ``(e, i)`` takes q
+from block ``(e, i)`` of the block store and p from the top line store (top
+edge), from the partial-block register (top edge of MB 1 in a frame pair), or
+from the forwarded result of ``(e-1, i)``. In the mixed case the top edge
+becomes three operations per column: the top-field pass (q from MB lines 0,
+2, 4, 6 taken from blocks (0, i) and (1, i)), the bottom-field pass (lines 1,
+3, 5, 7), then the edge at line 4, whose p and q are the eight lines
+reassembled from both passes. Chroma follows with the same rules on its four
+chains (Cb column 0 and 1, Cr column 0 and 1).
+
+Each p result is final for this pair and goes, by its pair lines and
+columns, to one or more places:
+
+* the top line store, for results of a top edge against the upper pair;
+* the partial-block register, for MB 0's block row 3 in a frame pair;
+* the right line store, for luma block column 3 and chroma block column 1 on
+  pair lines 0 to 23 (chroma 0 to 11), when ``x`` < ``W``-1;
+* the bottom staging register, for pair lines 24 to 31 (chroma 12 to 15);
+* the egress, for everything else, and also for bottom lines in the last
+  pair row (except the right column unless ``x`` = ``W``-1).
+
+End of a pair
+~~~~~~~~~~~~~
+
+After the vertical phase the left line store's lines 0 to 23 are sent to the
+egress (``x`` > 0), and lines 24 to 31 are written back into word ``2x-1``
+(``R`` < ``H``-1) or sent to the egress (last row). After the horizontal phase
+the top line store is sent to the egress (``R`` > 0), the right line store is
+written into the slot's left context (``x`` < ``W``-1) or sent to the egress,
+and the bottom staging register is written to words ``2x`` and ``2x+1``. The
+pair is then fully filtered and the scheduler is told.
+
+Block store
+~~~~~~~~~~~
+
+The block store holds the 24 blocks of one macroblock after vertical
+filtering. The vertical phase writes block ``(j, i)`` about ``4(i+1) + j``
+cycles after it starts; the horizontal phase reads it about ``4j + i`` cycles
+after it starts (four more for luma in the mixed case, and chroma 24 cycles
+later). Starting the next vertical phase ``STORE_LEAD`` = 8 cycles after the
+horizontal phase is therefore enough for every block to be read before it is
+overwritten. An assertion in ``dbf_transpose`` checks that no block is written
+before it has been read.
+
+Stalls
+~~~~~~
+
+The egress FIFO has 16 entries and two push ports. When fewer than 8 entries
+are free, the whole datapath holds (sequencer state, filter pipelines, store
+writes and SRAM requests). SRAM data already requested is captured as usual
+and used when the datapath moves on. The egress link itself never waits for
+the datapath.
+
+Line filter
+~~~~~~~~~~~
+
+Each line filter computes, for one line of p3..p0, q0..q3, bS, indexA and
+indexB, the filtered samples exactly as clause 8.7.2.3 and 8.7.2.4 define
+(chromaStyleFilteringFlag for chroma). The pipeline is three registers deep
+(operands, decisions, results), so a result is available three cycles after
+its operation and can be forwarded to the operation four cycles later.
+
+Ordering
+--------
+
+Core ``c`` takes pair rows ``c``, ``c+N``, ``c+2N`` and so on of one row
+sequence that runs across pictures. The scheduler keeps, per core, the column
+of the next pair to start and the number of pairs of the current row that
+are fully filtered, and a two-bit pointer to the leading core (the one with
+the lowest row in progress).
+
+A waiting pair ``(r, x)`` of core ``c`` may start when all of these hold:
+
+* the core's previous pair is fully filtered, because the new pair reads its
+  left context and line-buffer word;
+* core ``c`` is the leading core, or the predecessor core (which holds row
+  ``r-1``) has fully filtered at least ``x+2`` pairs of its row and ``x`` is
+  not the last column of row ``r``.
+
+The last pair of a row therefore starts only after the previous row is
+complete, whatever the two widths, so rows always complete in sequence order
+and the rows in progress stay consecutive (second review, case 1). When the
+leading core's row completes, the pointer steps to the next core. Among the
+pairs that may start, one is picked round-robin; the lag check, the pick and
+the counter update close in one cycle.
+
+After ``rst_n`` and after every CTRL write that changes CORES, all counters and
+the pointer clear, and the cores must start a new picture with core 0 at row
+0, column 0 (second review, case 3). CORES can only change while the block is
+idle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - 7.407 ns
+     - 40 ns
+     - everything except the register port
+   * - ``reg_clk``
+     - 37.037 ns
+     - 40 ns
+     - register port handshake and CORE_RESET
+
+Each reset asserts asynchronously and is released by ``dbf_reset_sync`` in its
+own domain; each is also synchronized into the other domain, where it holds
+the handshake. ``test_mode`` bypasses the reset synchronizers and holds the
+SRAM enables off.
+
+The register port passes a request as a level: ``reg_req`` is synchronized
+into ``clk``, the access is done once on its rising edge, and a done level is
+synchronized back to raise ``reg_ack``. Address, write flag and data are held
+by the host and sampled in ``clk`` only after the synchronized request, so they
+need no synchronizer of their own.
+
+Clock gating
+------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``dbf_clock_gate``, with their
+test enable on ``scan_en``. A root gate stops the datapath's clock (sequencer,
+filters, block store, reorder network, egress) when no pair is waiting or in
+flight and the egress FIFO is empty. The ingress skid, the scheduler, the
+register port and the register block stay on the free clock, and synthesis
+puts their enabled registers behind leaf gates. The leaves that serve
+``dbf_regs``, ``dbf_sched`` and ``dbf_ingress`` carry at most six sinks, so
+that the late changes can add flip-flops without a new clock buffer.
+
+Late changes
+------------
+
+The base design carries what the two late changes need: the ingress keeps
+each core's arrival position (row and column), the scheduler keeps the
+leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
