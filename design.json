@@ -6,6 +6,7 @@
     "rtl/dbf_clock_gate.sv",
     "rtl/dbf_pb_ram.sv",
     "rtl/dbf_lb_ram.sv",
+    "rtl/dbf_filter_tables.sv",
     "rtl/dbf_line_filter.sv",
     "rtl/dbf_vfilt.sv",
     "rtl/dbf_hfilt.sv",
@@ -21,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "reg_clk", "period_ns": 37.037, "target_ns": 37.037}
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 37.037,
+      "target_ns": 37.037
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dbf_tb",
-    "files": ["tb/dbf_tb.sv"],
+    "files": [
+      "tb/dbf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +73,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pair", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pair",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
