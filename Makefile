@@ -35,8 +35,18 @@ bench:
 early: $(FLOW_DIR)/4_global_place.def
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
-# Everything CI runs
-ci: model-test bench ci-flow equivalence-ci early check-floorplan-ci
+# Everything CI runs; each step is tried, and the summary line counts them
+CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "ci: make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*

@@ -36,25 +36,26 @@ Pairs and throughput
 Per pair, the vertical unit performs 48 block-edge operations (each MB: 16
 luma, 8 chroma) and the horizontal unit 48, or 56 when MB 0 has the mixed top
 edge. One operation filters four sample lines, so with ``FILTER_LINES`` = 4 an
-operation takes one cycle. Each unit also spends four flush cycles per
-component group to write out the last block of each chain, so a macroblock
-takes 32 cycles in the vertical unit and 32 to 40 in the horizontal unit.
+operation takes one cycle (a step). The block store takes both results of an
+operation in the same step, so no flush cycles are needed: a macroblock takes
+24 steps in the vertical unit and 24 in the horizontal unit, or 32 for a mixed
+MB 0.
 
 Pair buffer port B is the binding resource (design review finding R14). It
-delivers 64 words per pair: 4 header words, 48 blocks and 12 left-context
-words. The header and left context are read while the horizontal phase of the
-previous pair runs, and the blocks during the vertical phase. Because the
-block store holds one macroblock, the vertical phase of a macroblock may start
-only ``STORE_LEAD`` = 8 cycles after the horizontal phase of the previous
-macroblock has started (see Block store), so the steady-state period is about
-two times (32 + 3 + 8) = 86 cycles per pair, plus stalls. The budget is 112
-cycles per pair (1.2 million pairs per second at 135 MHz against 0.98 million
-needed for eight 1080i60 services). The workload run of the testbench measures
-the figure.
+delivers 64 words per pair: 12 left-context words, 4 header words and 48
+blocks, in that order. The header registers serve both phases, so the next
+pair's header is read only after the horizontal phase has decoded its last
+operation, which costs about four steps per pair. The horizontal phase of a
+macroblock starts at least 15 steps after its vertical phase, and the
+vertical phase of the next macroblock ``STORE_LEAD`` = 8 steps after that (see
+Block store). The workload run of the testbench measures 77 cycles per pair
+with four cores (82 on the picture-boundary case, 138 with one core), against
+a budget of 112 cycles per pair (1.2 million pairs per second at 135 MHz
+against 0.98 million needed for eight 1080i60 services).
 
-With ``FILTER_LINES`` = 2 every operation takes two cycles (a step) and the
-period roughly doubles to about 170 cycles, which rates the chip for four
-services. ``FILTER_LINES`` = 3 also takes two cycles per operation.
+With ``FILTER_LINES`` = 2 every operation takes two cycles and the period
+roughly doubles (149 cycles per pair on the workload), which rates the chip
+for four services. ``FILTER_LINES`` = 3 also takes two cycles per operation.
 
 Units
 -----
@@ -212,9 +213,9 @@ consecutive operations of one block row are four cycles apart. Operation
 line store (``e`` = 0, the four pair lines of MB lines ``4j`` to ``4j+3``) or
 from the forwarded result of operation ``(e-1, j)``. The p result of ``e`` = 0
 goes back to the left line store, the other p results to block ``(j, e-1)``
-of the block store, and four flush cycles write the q results of ``e`` = 3.
-Chroma follows with ``e`` = 0 to 1 over the four chains (Cb row 0, Cb row 1,
-Cr row 0, Cr row 1), then four flush cycles.
+of the block store, and the q results of ``e`` = 3 to block ``(j, 3)`` in the
+same step. Chroma follows with ``e`` = 0 to 1 over the four chains (Cb row 0,
+Cb row 1, Cr row 0, Cr row 1).
 
 bS per line comes from the header as the interface document sets out, and is
 forced to 0 at ``x`` = 0. QPs and indexA, indexB are computed per line by the
@@ -227,12 +228,13 @@ For each macroblock, operations run edge ``e`` = 0 to 3 over block columns
 ``i`` = 0 to 3, four cycles apart within a column. Operation ``(e, i)`` takes q
 from block ``(e, i)`` of the block store and p from the top line store (top
 edge), from the partial-block register (top edge of MB 1 in a frame pair), or
-from the forwarded result of ``(e-1, i)``. In the mixed case the top edge
-becomes three operations per column: the top-field pass (q from MB lines 0,
-2, 4, 6 taken from blocks (0, i) and (1, i)), the bottom-field pass (lines 1,
-3, 5, 7), then the edge at line 4, whose p and q are the eight lines
-reassembled from both passes. Chroma follows with the same rules on its four
-chains (Cb column 0 and 1, Cr column 0 and 1).
+from the forwarded result of ``(e-1, i)``. In the mixed case the top-field
+passes run first for all four columns (q from MB lines 0, 2, 4, 6 gathered
+from blocks (0, i) and (1, i)), then the bottom-field passes (lines 1, 3, 5,
+7), then the edges at line 4, 8 and 12. The field passes write their q lines
+back into blocks (0, i) and (1, i) of the block store, and the edge at line 4
+reads both its p and q from there. Chroma follows with the same rules on its
+four chains (Cb column 0 and 1, Cr column 0 and 1).
 
 Each p result is final for this pair and goes, by its pair lines and
 columns, to one or more places:
@@ -242,8 +244,15 @@ columns, to one or more places:
 * the right line store, for luma block column 3 and chroma block column 1 on
   pair lines 0 to 23 (chroma 0 to 11), when ``x`` < ``W``-1;
 * the bottom staging register, for pair lines 24 to 31 (chroma 12 to 15);
+* the chroma middle store, for chroma lines 8 to 11 of a field pair's block
+  row 1, whose block also holds lines 12 to 15 that go to the line buffer;
+  these lines leave as frame blocks after MB 1;
 * the egress, for everything else, and also for bottom lines in the last
   pair row (except the right column unless ``x`` = ``W``-1).
+
+Blocks from the left and top line stores leave as frame blocks. Results of
+the horizontal unit keep their macroblock's mode (``out_field`` = 1 in field
+pairs).
 
 End of a pair
 ~~~~~~~~~~~~~
@@ -254,7 +263,9 @@ egress (``x`` > 0), and lines 24 to 31 are written back into word ``2x-1``
 the top line store is sent to the egress (``R`` > 0), the right line store is
 written into the slot's left context (``x`` < ``W``-1) or sent to the egress,
 and the bottom staging register is written to words ``2x`` and ``2x+1``. The
-pair is then fully filtered and the scheduler is told.
+pair is then fully filtered and the scheduler is told. The sequencer accepts
+the next start while the current pair is still in its vertical phase (a
+one-entry start buffer).
 
 Block store
 ~~~~~~~~~~~
@@ -263,16 +274,18 @@ The block store holds the 24 blocks of one macroblock after vertical
 filtering. The vertical phase writes block ``(j, i)`` about ``4(i+1) + j``
 cycles after it starts; the horizontal phase reads it about ``4j + i`` cycles
 after it starts (four more for luma in the mixed case, and chroma 24 cycles
-later). Starting the next vertical phase ``STORE_LEAD`` = 8 cycles after the
+later). Starting the next vertical phase ``STORE_LEAD`` = 8 steps after the
 horizontal phase is therefore enough for every block to be read before it is
-overwritten. An assertion in ``dbf_transpose`` checks that no block is written
-before it has been read.
+overwritten; 6 is the smallest value that still filters correctly. Two
+assertions in ``dbf_transpose`` check that no block is overwritten before it
+has been read and that none is read before it has been written; both were
+seen to fire with the lead cut to 5 and the start delay raised to 14.
 
 Stalls
 ~~~~~~
 
-The egress FIFO has 16 entries and two push ports. When fewer than 8 entries
-are free, the whole datapath holds (sequencer state, filter pipelines, store
+The egress FIFO has 16 entries and two push ports. When more than 8 entries
+are taken, the whole datapath holds (sequencer state, filter pipelines, store
 writes and SRAM requests). SRAM data already requested is captured as usual
 and used when the datapath moves on. The egress link itself never waits for
 the datapath.
@@ -282,9 +295,11 @@ Line filter
 
 Each line filter computes, for one line of p3..p0, q0..q3, bS, indexA and
 indexB, the filtered samples exactly as clause 8.7.2.3 and 8.7.2.4 define
-(chromaStyleFilteringFlag for chroma). The pipeline is three registers deep
-(operands, decisions, results), so a result is available three cycles after
-its operation and can be forwarded to the operation four cycles later.
+(chromaStyleFilteringFlag for chroma). The pipeline is three steps deep
+(operands; table lookups and decisions; filtered samples), so a result is
+available three steps after its operation and can be forwarded to the
+operation four steps later. With ``FILTER_LINES`` below 4 each line filter
+takes one line per cycle over the cycles of a step.
 
 Ordering
 --------

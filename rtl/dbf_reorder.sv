@@ -181,7 +181,11 @@ module dbf_reorder (
   always_ff @(posedge clk) begin
     if (step && lb_assemble) begin
       for (int macro = 0; macro < 12; macro++) begin
-        lb_wdata[macro][32 * lb_assemble_half +: 32] <= write_channel[macro];
+        for (int half = 0; half < 2; half++) begin
+          if (lb_assemble_half == 1'(half)) begin
+            lb_wdata[macro][32 * half +: 32] <= write_channel[macro];
+          end
+        end
       end
     end
   end
@@ -247,8 +251,10 @@ module dbf_reorder (
   always_ff @(posedge clk) begin
     if (step) begin
       for (int line = 0; line < 8; line++) begin
-        if (lb_transfer && lb_transfer_top) begin
-          top_luma[line][32 * {lb_transfer_word, lb_transfer_half} +: 32] <= read_channel[line];
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          if (lb_transfer && lb_transfer_top && {lb_transfer_word, lb_transfer_half} == 2'(quarter)) begin
+            top_luma[line][32 * quarter +: 32] <= read_channel[line];
+          end
         end
         for (int col = 0; col < 4; col++) begin
           if (h_top_we && !h_top_we_chroma && h_top_we_col == 2'(col)
@@ -259,8 +265,10 @@ module dbf_reorder (
       end
       for (int comp = 0; comp < 2; comp++) begin
         for (int line = 0; line < 4; line++) begin
-          if (lb_transfer && lb_transfer_top && lb_transfer_half == 1'(comp)) begin
-            top_chroma[comp][line][32 * lb_transfer_word +: 32] <= read_channel[8 + line];
+          for (int half = 0; half < 2; half++) begin
+            if (lb_transfer && lb_transfer_top && lb_transfer_half == 1'(comp) && lb_transfer_word == 1'(half)) begin
+              top_chroma[comp][line][32 * half +: 32] <= read_channel[8 + line];
+            end
           end
           // A field pass changes p0 and p1 only, rows 3 and 2
           for (int col = 0; col < 2; col++) begin
