@@ -1,7 +1,7 @@
 // Filters one line of samples across an edge as ITU-T H.264 clauses 8.7.2.3 and 8.7.2.4 define.
 // The operands are registered, then the second stage looks up alpha, beta and tC0 and registers the
-// decisions and unclipped deltas with the samples. The third stage clips and applies the deltas or
-// forms the bS = 4 sums, and its result leaves without a register.
+// decisions, tC, tC0 and the unclipped deltas, cut to 6 bits, with the samples. The third stage clips
+// and applies the deltas or forms the bS = 4 sums, and its result leaves without a register.
 module dbf_line_filter (
   input  logic            clk,
   input  logic            enable,
@@ -21,13 +21,20 @@ module dbf_line_filter (
     return difference[8] ? 8'(-difference) : difference[7:0];
   endfunction
 
-  function automatic logic signed [8:0] clip_symmetric(input logic signed [8:0] value, input logic [4:0] limit);
-    logic signed [8:0] bound;
-    bound = {4'b0, limit};
-    if (value > bound)
-      return bound;
-    else if (value < -bound)
-      return -bound;
+  // tC and tC0 stay below 32, so a delta outside -32 to 31 clips as the nearest end does
+  function automatic logic [5:0] saturate(input logic [8:0] value);
+    if (value[8:5] == 4'b0000 || value[8:5] == 4'b1111)
+      return value[5:0];
+    else
+      return {value[8], {5{!value[8]}}};
+  endfunction
+
+  // For a negative value, -value > limit is ~value[4:0] >= limit, so the bound is never negated first.
+  function automatic logic [5:0] clip_symmetric(input logic [5:0] value, input logic [4:0] limit);
+    if (!value[5] && value[4:0] > limit)
+      return {1'b0, limit};
+    else if (value[5] && ~value[4:0] >= limit)
+      return 6'(-{1'b0, limit});
     else
       return value;
   endfunction
@@ -78,9 +85,9 @@ module dbf_line_filter (
   logic              decision_q_extra;
   logic [4:0]        decision_tc;
   logic [4:0]        decision_tc0;
-  logic signed [8:0] decision_delta;
-  logic signed [8:0] decision_p1_delta;
-  logic signed [8:0] decision_q1_delta;
+  logic [5:0]        decision_delta;
+  logic [5:0]        decision_p1_delta;
+  logic [5:0]        decision_q1_delta;
 
   logic [10:0] p0_wide;
   logic [10:0] p1_wide;
@@ -103,9 +110,9 @@ module dbf_line_filter (
   logic [7:0]  q2_strong;
   logic [7:0]  p0_three_tap;
   logic [7:0]  q0_three_tap;
-  logic signed [8:0] delta;
-  logic signed [8:0] p1_delta;
-  logic signed [8:0] q1_delta;
+  logic [5:0]        delta;
+  logic [5:0]        p1_delta;
+  logic [5:0]        q1_delta;
   logic signed [9:0] p0_normal_sum;
   logic signed [9:0] q0_normal_sum;
   logic [7:0]        p1_normal;
@@ -172,9 +179,9 @@ module dbf_line_filter (
       decision_q_extra  <= !operand_chroma && aq && (!operand_bs[2] || near_edge);
       decision_tc       <= tc;
       decision_tc0      <= tc0;
-      decision_delta    <= delta_raw;
-      decision_p1_delta <= p1_delta_raw;
-      decision_q1_delta <= q1_delta_raw;
+      decision_delta    <= saturate(delta_raw);
+      decision_p1_delta <= saturate(p1_delta_raw);
+      decision_q1_delta <= saturate(q1_delta_raw);
     end
   end
 
@@ -182,11 +189,11 @@ module dbf_line_filter (
   assign delta         = clip_symmetric(decision_delta, decision_tc);
   assign p1_delta      = clip_symmetric(decision_p1_delta, decision_tc0);
   assign q1_delta      = clip_symmetric(decision_q1_delta, decision_tc0);
-  assign p0_normal_sum = {2'b0, decision_p[0]} + {delta[8], delta};
-  assign q0_normal_sum = {2'b0, decision_q[0]} - {delta[8], delta};
+  assign p0_normal_sum = {2'b0, decision_p[0]} + {{4{delta[5]}}, delta};
+  assign q0_normal_sum = {2'b0, decision_q[0]} - {{4{delta[5]}}, delta};
   // p1' and q1' stay within 0 to 255 without Clip1
-  assign p1_normal     = 8'({2'b0, decision_p[1]} + {p1_delta[8], p1_delta});
-  assign q1_normal     = 8'({2'b0, decision_q[1]} + {q1_delta[8], q1_delta});
+  assign p1_normal     = decision_p[1] + {{2{p1_delta[5]}}, p1_delta};
+  assign q1_normal     = decision_q[1] + {{2{q1_delta[5]}}, q1_delta};
 
   // bS = 4 filter
   assign p0_wide       = {3'b0, decision_p[0]};
