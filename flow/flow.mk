@@ -1,0 +1,112 @@
+# Synthesis and layout through detailed placement, with a checkpoint per stage
+# Each step reruns only when the content of its inputs changes: it depends on a stamp that holds their hashes.
+
+include tools/tools.mk
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+STAMP_DIR := build/flow/stamps
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad
+
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/layout.sdc constraints/func.sdc
+
+# Stamp of the prerequisites' contents, rewritten only when they differ
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place ci-flow picture check-floorplan check-floorplan-fault equivalence
+
+# Synthesis
+synth: $(SYNTH_DIR)/dbf_synth.v
+
+$(STAMP_DIR)/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc flow/settings.tcl
+	$(content_stamp)
+
+$(SYNTH_DIR)/dbf_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,constraints/func.sdc)
+
+# Layout stages: name, script, and the files beyond the common ones that the script reads
+define layout_stage
+$(STAMP_DIR)/$(1): $(3) $(2) $(FLOW_COMMON)
+	$$(content_stamp)
+
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1)
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(call run_stage,$(1),$(2))
+	@grep -h "^outline\|^floorplan:\|^scan\|^Design area" $(FLOW_DIR)/logs/$(1).out || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/dbf_synth.v flow/floorplan_procs.tcl flow/tracks.tcl))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.def))
+$(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.def flow/scan_procs.tcl))
+$(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.def flow/place_procs.tcl))
+$(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.def flow/scan_procs.tcl))
+$(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.def))
+
+# Placed timing and global route
+$(STAMP_DIR)/6_place_report: $(FLOW_DIR)/6_detail_place.def flow/place_report.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/reports/6_place_wns.rpt: $(STAMP_DIR)/6_place_report
+	$(call run_stage,6_place_report,flow/place_report.tcl)
+
+# The DEF comes with each checkpoint
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Congestion map from the global route's report
+MACRO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(FLOW_DIR)/reports/6_place_congestion.png: $(FLOW_DIR)/reports/6_place_wns.rpt flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/reports/6_place_congestion.rpt $@ $(MACRO_LEFS)
+
+place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/6_place_wns.rpt $(FLOW_DIR)/reports/6_place_congestion.png
+	@cat $(FLOW_DIR)/reports/6_place_wns.rpt $(FLOW_DIR)/reports/6_place_tns.rpt
+	@$(show_overflow)
+
+# CI: through global placement, with the checks of constraints, macros and supplies
+ci-flow: $(STAMP_DIR)/4_global_place.checked
+
+$(STAMP_DIR)/4_global_place.checked: $(FLOW_DIR)/4_global_place.odb flow/stage_checks.tcl tools/stage_checks.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call run_stage_checks,4_global_place)
+	@grep -h "^stage checks" $(FLOW_DIR)/logs/4_global_place_checks.out
+	@touch $@
+
+# Layout picture of the placed design
+picture: $(FLOW_DIR)/dbf_placed.png
+
+$(FLOW_DIR)/dbf_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/6_detail_place.def
+	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a DEF whose ingress pin was moved to the east edge
+check-floorplan-fault: $(FLOW_DIR)/6_detail_place.def
+	@mkdir -p $(FLOW_DIR)/fault
+	FAULT_IN=$< FAULT_OUT=$(FLOW_DIR)/fault/pin_east.def $(OPENROAD) -no_splash -exit scripts/check_floorplan_fault.tcl \
+		> $(FLOW_DIR)/fault/make.log 2>&1
+	@if CHECK_DEF=$(FLOW_DIR)/fault/pin_east.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+		> $(FLOW_DIR)/fault/check.log 2>&1; then \
+		echo "check_floorplan passed a DEF with in_valid on the east edge"; exit 1; fi
+	@grep "pin-sides *FAIL.*in_valid on the east side" $(FLOW_DIR)/fault/check.log
+
+# Equivalence of a stage's netlist, or of synthesis's (PROOF_STAGE=synth), with the RTL
+PROOF_STAGE ?= 6_detail_place
+PROOF_DIR = $(realpath build)/equivalence/$(PROOF_STAGE)
+PROOF_INPUT = $(if $(filter synth,$(PROOF_STAGE)),$(SYNTH_DIR)/dbf_synth.v,$(FLOW_DIR)/$(PROOF_STAGE).odb)
+
+equivalence: $(PROOF_INPUT) $(SYNTH_DIR)/dbf_synth.v
+	@mkdir -p build/equivalence
+	$(call run_equivalence,$(PROOF_DIR),$(PROOF_STAGE),$(RTL_FILES))

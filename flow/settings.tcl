@@ -1,0 +1,106 @@
+# Flow settings, read by the stage scripts and the floorplan check
+
+# Views as sign-off reads them: the platform's where it has them, else the kit's
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+set slow_liberty [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Paths
+set synth_netlist build/synth/dbf_synth.v
+set flow_dir build/flow
+set layout_sdc flow/layout.sdc
+set thread_count 8
+
+# Outline
+# Standard cells fill this share of the core left outside the macros.
+set target_utilization 0.46
+# The synthesized netlist lacks the tie cells, port buffers, repair, clock tree and hold cells still to come.
+set layout_growth 1.10
+set utilization_tolerance 0.04
+set aspect_ratio 1.4
+set core_margin 10.0
+set site_name CoreSite
+
+# Macro keep-outs
+set halo_back 10.0
+set halo_pins 2.0
+
+# Line-buffer tier, west to east: chroma 12 13, luma 24 25, 26 27, 28 29, 30 31, chroma 14 15.
+# Each pair is {west macro, east macro} by g_row index; the west one is turned R90 (pins east), the east one R270.
+set line_buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set line_buffer_pattern {u_lb_ram.g_row\[%d\].u_sram}
+set line_buffer_pairs {{8 9} {0 1} {2 3} {4 5} {6 7} {10 11}}
+
+# Nets through one channel mouth
+# Two macros' 32-bit read and write beats, address, three enables, two mask drivers, clock, reset, scan in, out and enable.
+set line_buffer_mouth_nets [expr {2 * (32 + 32) + 8 + 3 + 2 + 1 + 1 + 3}]
+
+# Pair buffer, south-west: {lower row west, lower row east, upper row west, upper row east} by g_bank index
+set pair_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set pair_buffer_pattern {u_pb_ram.g_bank\[%d\].u_sram}
+set pair_buffer_banks {0 2 1 3}
+
+# Nets along the pair buffer's channel at the clock corridor
+# Write beats and address of the east column, read beats and address of the west column, enables.
+set pair_buffer_channel_nets [expr {2 * 32 + 8 + 2 * 32 + 8 + 6}]
+
+# The ingress writer sits at the channel's west mouth, about 1,000 cells at 60% density.
+set ingress_width 150.0
+set clock_corridor 30.0
+
+# Power grid
+# TopMetal1 straps alternate VDD and VSS, so every row piece wider than one pitch and a strap meets both nets.
+set strap_width 2.2
+set strap_pitch 50.0
+set tier_strap_pitch 40.0
+set tier_strap_offset 10.0
+set strap_pitch_horizontal 75.6
+
+# Routing
+# Adjustments leave room for pin access and the grid's vias, as judged at global route.
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set vertical_layers {Metal2 Metal4}
+set horizontal_layers {Metal3 Metal5}
+# Channels keep a tenth of their tracks for their own cells' pins.
+set channel_reserve 1.1
+set channel_max_density 50
+
+# Pins
+set pin_layer_side Metal3
+set pin_layer_south Metal2
+set pin_pitch_side 1.26
+set pin_pitch_south 0.96
+set west_pins {in_valid in_ready in_data in_credit}
+set east_pins {out_valid out_ready out_data out_x out_y out_comp out_field out_pic}
+set south_pins {rst_n reg_clk reg_rst_n test_mode scan_en scan_in scan_out reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata reg_irq}
+set clock_pin clk
+
+# Placement
+set place_density 0.58
+# Capture of SRAM read data: gates between pin and flop, and the reach of the region around the east mouth
+set capture_depth 3
+set capture_reach 200.0
+
+# Scan
+set scan_chain_count 8
+set scan_balance 0.05
+set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set lockup_master sg13g2_dllrq_1
+set scan_buffer sg13g2_buf_2
+set reset_ports {rst_n reg_rst_n}
+set scan_clock clk
+set scan_tail_clock reg_clk
+
+# Clock leaves that later changes may join
+set spare_leaf_units {u_regs u_sched u_ingress}
+set spare_leaf_limit 6
