@@ -32,7 +32,7 @@ bench:
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
 # Constraints and placement checks of the sign-off on the placed design
-early: $(FLOW_DIR)/4_global_place.def
+early: $(FLOW_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
 # Everything CI runs; each step is tried, and the summary line counts them

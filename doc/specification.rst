@@ -349,6 +349,35 @@ Clocks, resets and modes
      - 40 ns
      - register port handshake and CORE_RESET
 
+In shift mode both clock ports carry the tester's 25 MHz shift clock and are
+timed together; the ``reg_clk`` flip-flops sit at the tail of one chain behind
+a lockup latch. The scan ports have these budgets, counted like the others
+from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input and output budget
+     - Reason
+   * - ``scan_in``, ``scan_out``
+     - shift (40 ns)
+     - 10 ns
+     - a quarter of the shift period on each side for the tester leaves about 30 ns for the paths from the south pins to the chains
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 3.0 ns
+     - the pins carry nothing in functional use but stay timed
+   * - functional ports
+     - shift
+     - as in func
+     - the 40 ns period covers them easily
+
+``test_mode`` and ``scan_en`` are held by case analysis (0 and 0 in func, 1
+and 1 in shift). The layout steps leave both free, so that the reset bypass,
+the shift paths and the ``scan_en`` tree are timed and repaired too.
+
 Each reset asserts asynchronously and is released by ``dbf_reset_sync`` in its
 own domain; each is also synchronized into the other domain, where it holds
 the handshake. ``test_mode`` bypasses the reset synchronizers and holds the

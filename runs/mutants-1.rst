@@ -1,0 +1,46 @@
+mutants-1 and mutants-2: mutant runs on the RTL
+===============================================
+
+mutants-1 (commit b75fcd0): the check stopped before drawing a mutant,
+because the bench failed on the RTL as the mutant flow reads it (elaborated
+by Yosys's SystemVerilog reader), while it passed in the simulator on the
+same sources. Substituting the elaborated form of one module at a time into
+the simulator build isolated ``dbf_reorder``, and a lock-step comparison of
+both forms of that module showed the top store and the line-buffer write
+register never written in the elaborated form. Those writes went through a
+part-select whose offset is a signal (``x[32 * half +: 32] <= ...``). The fix
+writes each half or quarter under its own condition, which means the same in
+both readings.
+
+mutants-2 (commit 1ec7a58):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 367 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The control draw passed. The six survivors of the general draw are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test sees it
+   * - ``u_sched.start_core`` never reset
+     - it only sets the round-robin start of the first pick, and at that time only the leading core can be ready
+   * - reset synchronizer stage of ``reg_rst_n`` into ``clk`` stuck at 1
+     - the register port then does not hold its handshake during ``reg_rst_n``; a request can be served twice, which no register makes visible (no read or write has a side effect that repeats)
+   * - ``~core_rst_n`` stuck at 1 in the root gate's enable
+     - keeps the datapath clock running; power only
+   * - line-buffer ``A_MEN`` stuck at 1
+     - enables an idle SRAM with neither read nor write; power only
+   * - root gate's test enable inverted
+     - keeps the datapath clock running in functional mode; power only
+   * - ``u_seq.slot_release`` never reset
+     - the pulse register is rewritten on the first clock edge of reset, which the gate now lets through
+
+Three survivors of the control draw (a step condition of a first-column
+decode, the normal-pass select of the upper result, and the line-buffer read
+request) still have to be read in detail. The general bar is missed by two
+mutants; the item stays open in the pending list until tests or the
+sign-off's set-aside analysis settle it.

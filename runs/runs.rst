@@ -1,0 +1,38 @@
+Runs
+====
+
+One line per run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup uncertainty. Area
+is the standard-cell area in um2 (macros add 1,503,233 um2). Each run has a
+record below that names its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - Area
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+   * - `synth-1 <synth-1.rst>`_
+     - synthesis, ``FILTER_LINES`` = 4
+     - 123,253
+     - 1,891,860
+     - -1.71 (synthesis report)
+     - -196.1
+     - not timed
+     - not routed
+     - not routed
+   * - `synth-1 <synth-1.rst>`_
+     - synthesis, ``FILTER_LINES`` = 2
+     - 115,659
+     - 1,817,739
+     - -1.87 (synthesis report)
+     - -185.1
+     - not timed
+     - not routed
+     - not routed
