@@ -354,6 +354,7 @@ module dbf #(
     .clk(datapath_clk),
     .rst_n(core_rst_n),
     .hold(hold),
+    .scan_en(scan_en),
     .step_phase(step_phase),
     .step(step),
     .start_valid(start_valid),

@@ -9,6 +9,7 @@ module dbf_seq #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  hold,
+  input  logic                  scan_en,
   output logic [1:0]            step_phase,
   output logic                  step,
 
@@ -676,9 +677,19 @@ module dbf_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_pending) begin
-      capture[capture_slot] <= pb_b_rdata;
+  // Each capture register has its own clock gate, so the SRAM output reaches its flip-flops through no logic.
+  logic [1:0] capture_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_capture
+    dbf_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_pending && capture_slot == 1'(slot)),
+      .test_enable(scan_en),
+      .gclk(capture_clk[slot])
+    );
+
+    always_ff @(posedge capture_clk[slot]) begin
+      capture[slot] <= pb_b_rdata;
     end
   end
 
