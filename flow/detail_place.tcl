@@ -7,6 +7,10 @@ open_stage 5_scan_stitch
 estimate_parasitics -placement
 repair_design
 
+# Setup repair of the placed netlist
+# Long nets between the band and the channel mouths get sized and buffered here, ahead of the clock tree.
+repair_timing -setup -skip_pin_swap
+
 # Channel density limits
 # The legalizer takes a partial blockage for a full one and would empty the channels. Global placement has kept
 # their limits, so they are lifted here.
