@@ -341,27 +341,32 @@ proc first_stage {inst} {
     return 0
 }
 
-# Scan pins and ports that a net reaches through buffers
+# Scan pins and ports that a net reaches through buffers and inverters, each with the number of inversions
+# on the way (repair may put an inverter pair on a flop's output)
 proc scan_targets {net} {
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net inversions
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $inversions]
             }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
             if {$pin eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::lockup_master} {
-                lappend found [list latch $inst]
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                lappend queue [net_of $inst X]
+                lappend found [list flop $inst $inversions]
+            } elseif {$pin eq "D" && $master eq $::lockup_master} {
+                lappend found [list latch $inst $inversions]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend queue [list [net_of $inst X] $inversions]
+            } elseif {[regexp {^sg13g2_inv} $master]} {
+                lappend queue [list [net_of $inst Y] [expr {$inversions + 1}]]
             }
         }
     }
@@ -399,12 +404,19 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
             break
         }
         if {![llength $steps]} {
-            if {[lsearch -exact $ports [list port "scan_out\[$index\]"]] < 0} {
+            set out [lsearch -inline -exact -index 1 $ports "scan_out\[$index\]"]
+            if {$out ne "" && [lindex $out 2] % 2} {
+                lappend chain_faults "chain $index inverts on its way to scan_out\[$index\]"
+            } elseif {$out eq ""} {
                 lappend chain_faults "chain $index stops after [expr {$last eq "" ? "scan_in" : [$last getName]}] short of scan_out\[$index\]"
             }
             break
         }
-        lassign [lindex $steps 0] kind inst
+        lassign [lindex $steps 0] kind inst inversions
+        if {$inversions % 2} {
+            lappend chain_faults "chain $index inverts on its way to [$inst getName]"
+            break
+        }
         if {$kind eq "latch"} {
             set latched 1
         } else {
