@@ -389,6 +389,79 @@ synchronized back to raise ``reg_ack``. Address, write flag and data are held
 by the host and sampled in ``clk`` only after the synchronized request, so they
 need no synchronizer of their own.
 
+SRAM timing budgets
+-------------------
+
+At the slow corner the SRAMs give their read data 5.15 to 5.4 ns after the
+clock, so every SRAM output goes straight into a flip-flop next to the macro.
+The read path then has 7.407 ns less 0.22 ns of uncertainty, the capture
+flop's setup time (about 0.34 ns) and 5.4 ns with the 5% late derate (5.67
+ns): about 1.2 ns for the wire from the pin to the flop. The pair buffer's two
+capture registers each have their own clock gate, so no multiplexer sits in
+that path. Clocking the macros up to 0.3 ns ahead of the flops adds that much
+to the read budget and takes it off the hold budget below.
+
+Hold at the SRAM inputs is long: 0.75 to 1.05 ns on DIN and BM and 0.85 to
+0.94 ns on the address at the slow corner (0.25 to 0.41 ns at the fast
+corner). Data, mask and address inputs therefore get delay cells in hold
+repair. Each half-word of the line buffer's bit mask is delayed once, ahead of
+its buffer tree of fanout 8, and the pair buffer's mask is tied high.
+
+Floorplan
+---------
+
+The line buffer forms a tier along the north edge: its twelve macros are
+turned R90 and R270 and stand in six facing pairs, with a vertical channel
+between the two macros of each pair that opens south onto the logic. West to
+east the channels hold chroma lines 12 and 13, luma 24 and 25, 26 and 27, 28
+and 29, 30 and 31, and chroma 14 and 15, so the frame lines 28 to 31 are
+central. The pair buffer sits in the south-west as two rows of two macros,
+pins facing each other across a horizontal channel that opens west to the
+ingress pins and east to the vertical filter. Ingress and credit pins are on
+the west edge, egress pins on the east edge, and the register port, test,
+clock and reset pins on the south edge. A 30 um corridor between the pair
+buffer's two macro columns carries the clock trunk north from the south
+edge. Macro backs keep 10 um halos.
+
+A channel's mouth passes about 150 nets: two macros' 32-bit read and write
+transfers, address, enables, mask, clock and scan. With the vertical layers
+Metal2 and Metal4 at a 0.48 um pitch and the router's 30% adjustment, a
+channel of 65 um offers about 190 tracks, so the channels are 64 um wide (52
+um where a chroma pair is at the die edge).
+
+The outline is computed from the synthesized netlist: the standard-cell area
+with the growth of the scan swap and 10% for later buffers, divided by the
+planned 46% utilization of the core outside the macros, plus the macro area,
+on a 1.4:1 rectangle. For the current netlist (1,892,938 um2 of cells,
+281,087 um2 of scan growth) that gives a core of 3,049 x 2,181 um, about 1.5
+times the plan's 2,060 x 1,470 um, because the netlist is about four times
+the planned 32,000 cells. Utilization is measured by the floorplan check as
+standard-cell area over the core area outside the macros; the band between
+the tiers and each channel are reported too and should stay under about
+60%.
+
+Power grid
+----------
+
+TopMetal1 carries vertical and TopMetal2 horizontal straps; the block's
+supply pins are on TopMetal2. Standard cells take their rails on Metal1. The
+turned line-buffer macros' Metal4 supply pins run east-west and are reached
+by stacked vias from TopMetal1. The pair buffer's upright Metal4 pins are
+crossed by short Metal5 straps. Signals use Metal1 to Metal5 only. The static
+IR drop must stay under 3% on each rail; it is measured at sign-off.
+
+Clock tree
+----------
+
+The clock enters at the south edge and runs up the pair buffer's corridor to
+a branch point in the band, not under a macro, and from there to the regions.
+The farthest sink lies about 3.7 mm of Manhattan wire from the clock pin in
+the current outline. Insertion must stay under 3.0 ns and skew under 0.6 ns at
+every corner, macro clock pins included; the macros may be clocked up to
+0.3 ns early where it helps their read paths and hold. The leaves that serve
+``dbf_regs``, ``dbf_sched`` and ``dbf_ingress`` carry at most six sinks. The
+tree is built in the next stage; insertion and skew are then measured.
+
 Clock gating
 ------------
 
@@ -407,3 +480,47 @@ Late changes
 The base design carries what the two late changes need: the ingress keeps
 each core's arrival position (row and column), the scheduler keeps the
 leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
+
+Verification
+------------
+
+The reference model (``model/dbf_model.py``) filters whole pictures in the
+standard's order, macroblock by macroblock, from the header fields of the
+interface, and knows nothing of the datapath's edge order. Its generator
+(``model/gen_cases.py``) writes the bench cases in ``tests/cases``. The
+testbench (``tb/dbf_tb.sv``) drives the four cores with credits, checks every
+egress sample against the model's pictures exactly once, and checks the
+ports' protocol rules.
+
+Two Murphi models (``model/pair_protocol.m`` and ``model/sched_pipeline.m``,
+run by ``make model``) check the credit, slot and lag protocol and the
+scheduler's one-cycle loop with two and three cores, two picture widths in
+either order, both pick rules, core-count changes and core resets. The
+protocol as specified showed no counterexample. Three switches that take out
+one rule each gave the expected failures, and each has a bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule taken out
+     - Counterexample
+     - Bench run
+   * - pointer cleared on a core-count change
+     - hang: two active cores each wait for the other
+     - ``core_change``
+   * - lag check on the first row of a picture
+     - a new picture's first row overwrites the line-buffer words that the old picture's last row still reads
+     - ``workload``, ``boundary``
+   * - last pair of a row waits for the previous row
+     - with a narrower picture after a wider one, a row completes before the row above it
+     - ``boundary``
+
+The models also settled three points. Every row writes its bottom lines to
+the line buffer, the last row included, because the next pair's left edge
+reads word ``2x+1``. The horizontal phase takes the header from the
+sequencer's register and never from the slot, because the slot can be
+refilled from the cycle after its credit pulse. A predecessor's pair could
+count as done at the end of its vertical phase, but the full-pair rule is
+kept. The models leave out samples, the link's beats, port arbitration, the
+register port and late change B; ``model/models.rst`` lists what else they
+leave out.

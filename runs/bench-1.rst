@@ -30,3 +30,6 @@ would need for any synchronous part anyway.
 
 The budget is 112 cycles per pair. With one core a pair takes 138 cycles, and
 82 on the picture-boundary case.
+
+The same bench passed again on commit 197b115, after the pair-buffer capture
+registers got their own clock gates: 12 of 12 runs, 77 cycles per pair.

@@ -36,3 +36,12 @@ record below that names its commit.
      - not timed
      - not routed
      - not routed
+   * - `place-1 <place-1.rst>`_
+     - detailed placement, global route
+     - 140,964 components
+     - 2,277,533
+     - met (repaired)
+     - 0
+     - not timed (no tree)
+     - 10,611 edges, 15,002 tracks
+     - not routed
