@@ -8,6 +8,7 @@
     "rtl/dbf_lb_ram.sv",
     "rtl/dbf_filter_tables.sv",
     "rtl/dbf_line_filter.sv",
+    "rtl/dbf_edge_filter.sv",
     "rtl/dbf_vfilt.sv",
     "rtl/dbf_hfilt.sv",
     "rtl/dbf_transpose.sv",
