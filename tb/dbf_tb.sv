@@ -681,7 +681,7 @@ module dbf_tb;
     end
   endtask
 
-  // sequence helpers
+  // sequence tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
