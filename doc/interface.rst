@@ -480,8 +480,9 @@ cleared) and then returns the four credits.
 domain: ``reg_ack`` falls, and a request in progress is either completed
 once or not at all (a write may or may not have taken effect). A request
 that was already served, whose ``reg_ack`` the reset dropped while the host
-still held ``reg_req``, looks new after the release and is served once more;
-no register has a side effect that a second identical access changes. The register
+still held ``reg_req``, looks new after the release and is served once more,
+so a write-1-to-clear repeated this way also clears an event that came in
+between. The register
 contents, the filtering and the egress are not affected. The held address
 and data flip-flops have no reset. While ``reg_rst_n`` is low ``reg_ack``
 stays low. A request held when ``reg_rst_n`` is released is served once.
