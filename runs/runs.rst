@@ -36,6 +36,15 @@ record below that names its commit.
      - not timed
      - not routed
      - not routed
+   * - `synth-2 <synth-2.rst>`_
+     - synthesis, clock-gating trials
+     - 115,673 to 123,253
+     - 
+     - 
+     - 
+     - not timed
+     - not routed
+     - not routed
    * - `place-1 <place-1.rst>`_
      - detailed placement, global route
      - 140,964 components
