@@ -84,7 +84,7 @@ S1 to S4 from a second review of the plan against the requirements.
    * - R14
      - The cycle budget was taken from the vertical unit, but pair buffer port B binds (64 words per pair).
      - minor
-     - The budget is derived from port B and the block store's start rule (about 86 cycles per pair).
+     - The budget is derived from port B and the block store's start rule; the workload measures 77 cycles per pair.
      - ``workload`` (FIGURE cycles_per_pair)
    * - R15
      - Address hold at the SRAMs was left out of the hold budget.

@@ -467,12 +467,19 @@ Clock gating
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``dbf_clock_gate``, with their
 test enable on ``scan_en``. A root gate stops the datapath's clock (sequencer,
-filters, block store, reorder network, egress) when no pair is waiting or in
-flight and the egress FIFO is empty. The ingress skid, the scheduler, the
-register port and the register block stay on the free clock, and synthesis
-puts their enabled registers behind leaf gates. The leaves that serve
-``dbf_regs``, ``dbf_sched`` and ``dbf_ingress`` carry at most six sinks, so
-that the late changes can add flip-flops without a new clock buffer.
+filters, block store, reorder network, egress, the pair buffer's read port
+and the line buffer) when no pair is waiting or in flight and the egress FIFO
+is empty. It is also open while the core reset is applied and for one cycle
+after each pulse that the datapath sends to the free-running side (pair done,
+slot release), so that no pulse is held high by a stopped clock. The two
+pair-buffer capture registers have gates of their own, so that the SRAM's
+read data reaches them through no logic. The ingress skid, the scheduler, the
+register port and the register block stay on the free clock. Leaf gates for
+the enabled registers are meant to come from synthesis; so far it puts gates
+only on the ingress skid (runs/synth-2.rst), so the share of gated flip-flops
+and the idle power are open. The leaves that serve ``dbf_regs``, ``dbf_sched``
+and ``dbf_ingress`` are to carry at most six sinks, so that the late changes
+can add flip-flops without a new clock buffer.
 
 Late changes
 ------------
