@@ -81,6 +81,9 @@ Units
    * - Horizontal edge filter
      - ``dbf_hfilt``
      - ``FILTER_LINES`` line filters on block columns
+   * - Edge filter lanes
+     - ``dbf_edge_filter``
+     - the line filters of either unit, spread over the cycles of a step when ``FILTER_LINES`` is below 4
    * - Line filter
      - ``dbf_line_filter``
      - one sample line: alpha, beta and tC0 tables, decisions, normal and strong filters
