@@ -38,9 +38,34 @@ The control draw passed. The six survivors of the general draw are:
      - keeps the datapath clock running in functional mode; power only
    * - ``u_seq.slot_release`` never reset
      - the pulse register is rewritten on the first clock edge of reset, which the gate now lets through
+       (caught since mutants-3, below)
 
 Three survivors of the control draw (a step condition of a first-column
 decode, the normal-pass select of the upper result, and the line-buffer read
 request) still have to be read in detail. The general bar is missed by two
 mutants; the item stays open in the pending list until tests or the
 sign-off's set-aside analysis settle it.
+
+mutants-3: a reset that no clock edge follows
+---------------------------------------------
+
+The ``core_reset`` run now ends with a pulse of ``rst_n`` between two clock
+edges, with ``test_mode`` high so that the reset synchronizers are bypassed,
+in the very cycle in which a lone pair's slot release is on its way to
+``in_credit``. Only the reset itself can then clear the release. On the
+mutant a credit leaves before CTRL.ENABLE is written again, and two checks of
+the bench fire. The real RTL passes from zero, all-ones and random starts.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The control draw passed (18 of 20). The five survivors left are the first
+five rows of the table above. None of them changes what the ports show: two
+keep the datapath's clock running, one enables an idle SRAM, one only seeds
+the first round-robin pick when no other core can be ready, and one lets a
+write that ``reg_rst_n`` interrupts take effect, which the interface allows.
+The sign-off's design check forbids a bench that reaches inside the design,
+so the power-only survivors cannot be caught by a look at the gate enables
+either. The item stays in the pending list.

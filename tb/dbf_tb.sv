@@ -125,6 +125,8 @@ module dbf_tb;
   int last_core = 3;
   longint beats_sent = 0;
   longint first_in_cycle = -1;
+  longint pair_end_cycle = -1;
+  longint credit_cycle [4] = '{-1, -1, -1, -1};
 
   // egress model
   int out_mode = 0;
@@ -346,17 +348,21 @@ module dbf_tb;
     return eligible[start];
   endfunction
 
+  function automatic void clear_link();
+    link_busy = 0;
+    link_count = 0;
+    for (int c = 0; c < 4; c++) begin
+      credit_held[c] = 0;
+      credit_seen[c] = 0;
+      credit_last[c] = 0;
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 0;
       in_data <= '0;
-      link_busy = 0;
-      link_count = 0;
-      for (int c = 0; c < 4; c++) begin
-        credit_held[c] = 0;
-        credit_seen[c] = 0;
-        credit_last[c] = 0;
-      end
+      clear_link();
     end else begin
 
       // credit returns
@@ -370,6 +376,7 @@ module dbf_tb;
             report_error($sformatf("in_credit[%0d] pulsed before CTRL.ENABLE was written", c));
           credit_held[c] = 1;
           credit_seen[c] = 1;
+          credit_cycle[c] = cycle;
         end else if (in_credit[c] !== 1'b0) begin
           report_error($sformatf("in_credit[%0d] is unknown", c));
         end
@@ -390,6 +397,7 @@ module dbf_tb;
         link_count++;
         beats_sent++;
         if (link_count == PAIR_BEATS) begin
+          pair_end_cycle = cycle;
           link_busy = 0;
           link_count = 0;
         end
@@ -1017,10 +1025,41 @@ module dbf_tb;
     finish_case(case_pairs);
   endtask
 
+  // rst_n for 40 cycles between cases
+  task automatic reset_core_domain();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    traffic_on = 0;
+    watch_progress = 0;
+    case_loaded = 0;
+    wait_cycles(40);
+    #1.3;
+    rst_n = 1;
+  endtask
+
+  // The first pair of core 0 alone, which starts as soon as it has arrived
+  task automatic send_lone_pair(input string name);
+    load_case(name);
+    configure(case_cores);
+    for (int c = 0; c < 4; c++)
+      credit_cycle[c] = -1;
+    pair_end_cycle = -1;
+    last_core = 3;
+    traffic_on = 1;
+    wait (link_busy);
+    traffic_on = 0;
+    if (link_core != 0)
+      finish_fail($sformatf("case %s: the lone pair came from core %0d", name, link_core));
+    wait (pair_end_cycle >= 0);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     int sent_of_pair;
     int core_of_pair;
+    longint credit_delay;
+    longint release_edge;
     load_case("reset_pre");
     power_up();
     check_reset_values();
@@ -1084,6 +1123,68 @@ module dbf_tb;
     reg_write(STATUS, 32'h2);
     reg_expect(STATUS, '1, 32'h1, "STATUS after clearing CORE_RESET");
     load_case("reset_post");
+    configure(case_cores);
+    start_traffic();
+    wait_case_done();
+    finish_case(case_pairs);
+
+    // rst_n with the synchronizers bypassed, in the cycle in which a slot release is on its way
+    // The pulse falls between two clock edges, so only the reset itself can clear that release.
+    in_gap_percent = 0;
+    out_mode = 0;
+    random_arbiter = 0;
+    reset_core_domain();
+    send_lone_pair("small");
+    wait (credit_cycle[0] >= 0);
+    credit_delay = credit_cycle[0] - pair_end_cycle;
+    wait_idle("lone pair of case small");
+    if (picture_remaining[0] != 0)
+      report_error($sformatf("lone pair of case small: %0d words of its picture never received",
+                             picture_remaining[0]));
+    $display("lone pair: credit %0d cycles after its last beat", credit_delay);
+
+    reset_core_domain();
+    reg_write(IRQ_ENABLE, 32'h6);
+    send_lone_pair("small");
+    release_edge = pair_end_cycle + credit_delay - 2;
+    if (cycle > release_edge || credit_cycle[0] >= 0)
+      finish_fail("the lone pair's credit came before rst_n could be placed in its release cycle");
+    while (cycle <= release_edge) begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+    end
+    test_mode = 1;
+    #(period_ns / 16.0);
+    rst_n = 0;
+    clear_link();
+    traffic_on = 0;
+    watch_progress = 0;
+    case_loaded = 0;
+    #(period_ns / 8.0);
+    rst_n = 1;
+    $display("rst_n pulsed under test_mode after edge %0d, %0d blocks of the lone pair checked", release_edge,
+             case_blocks);
+
+    // Both synchronizers fill before test_mode falls, so no second reset follows.
+    wait_cycles(16);
+    test_mode = 0;
+    reg_read(STATUS, value);
+    if (value[1] !== 1'b1)
+      report_error($sformatf("STATUS %08h after rst_n under test_mode: CORE_RESET not set", value));
+    reg_expect(CTRL, '1, 32'h0, "CTRL after rst_n under test_mode");
+    reg_expect(IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after rst_n under test_mode");
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++)
+      if (credit_seen[c])
+        report_error($sformatf("credit returned to core %0d after rst_n under test_mode without CTRL.ENABLE", c));
+
+    // recovery after the bypassed reset
+    reg_write(STATUS, 32'h2);
+    reg_expect(STATUS, '1, 32'h1, "STATUS after clearing CORE_RESET");
+    in_gap_percent = 10;
+    out_mode = 1;
+    random_arbiter = 1;
+    load_case("small");
     configure(case_cores);
     start_traffic();
     wait_case_done();
