@@ -4,11 +4,12 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all model cases model-test lint bench early ci clean
+.PHONY: all model cases model-test lint bench early signoff ci clean
 
 all: place
 
 include flow/flow.mk
+include tools/netsim.mk
 
 # Protocol models (outside CI)
 model:
@@ -34,6 +35,22 @@ bench:
 # Constraints and placement checks of the sign-off on the placed design
 early: $(FLOW_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
+
+# Sign-off: the whole command on the routed design, then the project's own checks on it.
+# Each own check is tried, and the summary line counts them; make fails if the command or a check fails.
+OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops idle-power clock-report
+
+signoff: $(FLOW_DIR)/final/dbf_final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) || status=1; \
+	passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  if $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final/dbf_final.def; then passed=$$((passed + 1)); \
+	  else echo "signoff: make $$check failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 # Everything CI runs; each step is tried, and the summary line counts them
 CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault

@@ -414,23 +414,36 @@ Floorplan
 ---------
 
 The line buffer forms a tier along the north edge: its twelve macros are
-turned R90 and R270 and stand in six facing pairs, with a vertical channel
-between the two macros of each pair that opens south onto the logic. West to
+turned and stand in six facing pairs, with a vertical channel between the two
+macros of each pair that opens south onto the logic. The west macro of a pair
+is turned R90 and the east one MXR90, a mirror image, so that bit ``i`` of
+both macros has its pins at the same height on either side of the channel.
+(With R270 the east macro's bits run the other way, and the multiplexer that
+selects between the two macros' read bits ended up to 780 um from one of
+them.) The read data's capture cells stand in the channel and below its
+mouth, and those of the pair buffer just east of its channel. West to
 east the channels hold chroma lines 12 and 13, luma 24 and 25, 26 and 27, 28
 and 29, 30 and 31, and chroma 14 and 15, so the frame lines 28 to 31 are
 central. The pair buffer sits in the south-west as two rows of two macros,
 pins facing each other across a horizontal channel that opens west to the
 ingress pins and east to the vertical filter. Ingress and credit pins are on
 the west edge, egress pins on the east edge, and the register port, test,
-clock and reset pins on the south edge. A 30 um corridor between the pair
-buffer's two macro columns carries the clock trunk north from the south
-edge. Macro backs keep 10 um halos.
+clock and reset pins on the south edge, the latter east of the pair buffer's
+capture area. A 50 um corridor between the pair buffer's two macro columns
+carries the clock trunk north from the south edge, together with the wires
+between the channel and the band (30 and 40 um overflowed at global route).
+The last 200 um of the pair buffer's channel hold no cells, so that all its
+tracks serve the read data that leaves it there. Macro backs keep 10 um
+halos.
 
-A channel's mouth passes about 150 nets: two macros' 32-bit read and write
-transfers, address, enables, mask, clock and scan. With the vertical layers
-Metal2 and Metal4 at a 0.48 um pitch and the router's 30% adjustment, a
-channel of 65 um offers about 190 tracks, so the channels are 64 um wide (52
-um where a chroma pair is at the die edge).
+A line-buffer channel's mouth passes about 150 nets: two macros' 32-bit read
+and write transfers, address, enables, mask, clock and scan. The channels are
+sized as if pin access took 65% of Metal2's tracks and 15% of Metal4's (more
+than the global route assumes, because the macros' pins and the capture
+cells crowd them), with a tenth in reserve, which gives 64 um. The pair
+buffer's channel is sized the same way, on Metal3 and Metal5, for the 176
+nets that leave its east mouth (the read data, addresses and enables of all
+four banks), which gives 60 um.
 
 The outline is computed from the synthesized netlist: the standard-cell area
 with the growth of the scan swap and 10% for later buffers, divided by the
@@ -456,14 +469,26 @@ IR drop must stay under 3% on each rail; it is measured at sign-off.
 Clock tree
 ----------
 
-The clock enters at the south edge and runs up the pair buffer's corridor to
-a branch point in the band, not under a macro, and from there to the regions.
-The farthest sink lies about 3.7 mm of Manhattan wire from the clock pin in
-the current outline. Insertion must stay under 3.0 ns and skew under 0.6 ns at
-every corner, macro clock pins included; the macros may be clocked up to
-0.3 ns early where it helps their read paths and hold. The leaves that serve
-``dbf_regs``, ``dbf_sched`` and ``dbf_ingress`` carry at most six sinks. The
-tree is built in the next stage; insertion and skew are then measured.
+The clock enters at the south edge below the pair buffer's corridor. A trunk
+of ``sg13g2_buf_16`` cells, one every 350 um at most, runs up the corridor,
+crosses the pair buffer's channel, leaves the pair buffer at its north side
+and goes on to a branch point in the band: the mean place of the datapath's
+registers, kept at least 100 um from the tiers. The datapath's root gate
+stands at the branch point, so that while the datapath is idle only the
+trunk and the free-running leaves (ingress, scheduler, register block and
+register port) toggle. From the branch point the tree builder makes one tree
+that balances the gated branches against the free-running leaves, with at
+most six sinks on a leaf buffer (the cells' fanout limit is 8, so every leaf
+can take two more flip-flops in a later change). The trunk cells are kept as
+placed: repair may neither size nor remove them.
+
+The farthest sink lies about 3.7 mm of Manhattan wire from the clock pin.
+Insertion must stay under 3.0 ns and skew under 0.6 ns at every corner,
+macro clock pins included. Moving each SRAM clock pin one level up the tree
+was tried, to give the read paths and the hold at the SRAM inputs a
+buffer's delay more, but the level above a leaf drives a wide net, and the
+extra wire made the SRAM clock later instead (runs/route-1.rst). The SRAMs
+are therefore balanced with the registers.
 
 Clock gating
 ------------

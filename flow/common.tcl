@@ -3,21 +3,34 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-proc read_libraries {} {
+proc read_libraries {{corners slow}} {
     foreach file $::lef_files {
         read_lef $file
     }
-    foreach file $::slow_liberty {
-        read_liberty $file
+    if {$corners eq "slow"} {
+        foreach file $::slow_liberty {
+            read_liberty $file
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [set ::${corner}_liberty] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
 # A stage starts from the checkpoint of the one before
-proc open_stage {name} {
+# From the clock tree on, the stages time setup and hold at the slow and fast corners with propagated clocks.
+proc open_stage {name {corners slow}} {
     global flow_dir layout_sdc platform_dir
-    read_libraries
+    read_libraries $corners
     read_db $flow_dir/$name.odb
     read_sdc $layout_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers
     foreach {layer adjustment} $::layer_adjustment {

@@ -81,7 +81,7 @@ foreach pair $line_buffer_pairs {
     place_macro_by_name [format $line_buffer_pattern $west] $line_buffer_master $x $tier_bottom R90
     set channel_left [expr {$x + $turned_width}]
     set x [expr {$channel_left + $line_buffer_channel}]
-    place_macro_by_name [format $line_buffer_pattern $east] $line_buffer_master $x $tier_bottom R270
+    place_macro_by_name [format $line_buffer_pattern $east] $line_buffer_master $x $tier_bottom MXR90
     add_channel_blockage $channel_left $tier_bottom $x $core_top
     set x [grid_up [expr {$x + $turned_width + 2 * $halo_back}] $site_width]
 }
@@ -100,6 +100,8 @@ place_macro_by_name [format $pair_buffer_pattern $upper_east] $pair_buffer_maste
 set pair_right [expr {$east_column + $bank_width}]
 set pair_top [expr {$upper_row + $bank_height}]
 add_channel_blockage $pair_left [expr {$core_bottom + $bank_height}] $pair_right $upper_row
+# The channel's east end holds no cells, so that all its tracks serve the read data that leaves there.
+create_blockage -region [list [expr {$pair_right - $capture_reach}] [expr {$core_bottom + $bank_height}] $pair_right $upper_row]
 
 # Rows and keep-outs
 # The clock corridor between the two macro columns holds no rows, and is left to the trunk's wires.
@@ -116,7 +118,9 @@ place_pin_row west [ports_of $west_pins] $pin_layer_side $ingress_y $pin_pitch_s
 place_pin_row east [ports_of $east_pins] $pin_layer_side $egress_y $pin_pitch_side
 place_pin_row south [list $clock_pin] $pin_layer_south $clock_x $pin_pitch_south
 set south_ports [ports_of $south_pins]
-set south_center [expr {$pair_right + 2 * $halo_back + [llength $south_ports] * $pin_pitch_south / 2.0}]
+# The row starts east of the pair buffer's capture area, so that its wires keep out of the channel's east mouth.
+set south_start [expr {$pair_right + $capture_clearance + $capture_reach + 2 * $halo_back}]
+set south_center [expr {$south_start + [llength $south_ports] * $pin_pitch_south / 2.0}]
 place_pin_row south $south_ports $pin_layer_south $south_center $pin_pitch_south
 
 connect_supplies

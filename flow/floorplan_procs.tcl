@@ -14,14 +14,14 @@ proc site_size {name} {
     error "site $name not found"
 }
 
-# Usable tracks per micron across the given layers, after the routing adjustments
+# Usable tracks per micron across the given layers, after the channels' planning adjustments
 proc track_capacity {layers axis} {
     set tech [[ord::get_db] getTech]
     set capacity 0.0
     foreach name $layers {
         set layer [$tech findLayer $name]
         set pitch [to_microns [expr {$axis eq "x" ? [$layer getPitchX] : [$layer getPitchY]}]]
-        set adjustment [dict get $::layer_adjustment $name]
+        set adjustment [dict get $::channel_adjustment $name]
         set capacity [expr {$capacity + (1.0 - $adjustment) / $pitch}]
     }
     return $capacity
@@ -39,7 +39,13 @@ proc place_macro_by_name {name master_name x y orientation} {
     }
     set grid [[[ord::get_db] getTech] getManufacturingGrid]
     $inst setOrient $orientation
-    $inst setLocation [expr {round([microns $x] / $grid) * $grid}] [expr {round([microns $y] / $grid) * $grid}]
+    set target_x [expr {round([microns $x] / $grid) * $grid}]
+    set target_y [expr {round([microns $y] / $grid) * $grid}]
+    $inst setLocation $target_x $target_y
+    # A mirrored orientation can move the outline off the origin, so the outline's corner is put on the target.
+    set box [$inst getBBox]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $target_x - [$box xMin]}] [expr {$origin_y + $target_y - [$box yMin]}]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macro %s %s at %.3f %.3f .. %.3f %.3f" $name $orientation \

@@ -49,6 +49,46 @@ $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.def 
 $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(FLOW_DIR)/3_scan_swap.def flow/place_procs.tcl))
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.def flow/scan_procs.tcl))
 $(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(FLOW_DIR)/5_scan_stitch.def))
+$(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(FLOW_DIR)/6_detail_place.def flow/clock_procs.tcl flow/place_procs.tcl flow/scan_procs.tcl))
+$(eval $(call layout_stage,8_clock_repair,flow/clock_repair.tcl,$(FLOW_DIR)/7_clock_tree.def))
+$(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(FLOW_DIR)/8_clock_repair.def))
+$(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/9_global_route.def $(FLOW_DIR)/9_global_route.routable))
+
+# Detailed routing starts only from a global route without overflow
+$(FLOW_DIR)/9_global_route.routable: $(FLOW_DIR)/9_global_route.odb
+	$(call check_overflow,9_global_route)
+	@touch $@
+
+# Final database, DEF, netlist and parasitics
+FINAL_DIR := $(FLOW_DIR)/final
+
+$(STAMP_DIR)/11_final: $(FLOW_DIR)/10_detail_route.def flow/final.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FINAL_DIR)/dbf_final.def: $(STAMP_DIR)/11_final
+	@mkdir -p $(FINAL_DIR)
+	$(call run_stage,11_final,flow/final.tcl)
+	@cat $(FLOW_DIR)/reports/11_final_wns.rpt $(FLOW_DIR)/reports/11_final_tns.rpt $(FLOW_DIR)/reports/11_final_hold.rpt
+
+$(FINAL_DIR)/dbf_final.v $(FINAL_DIR)/dbf_final.spef $(FINAL_DIR)/dbf_final.sdc: $(FINAL_DIR)/dbf_final.def ;
+
+# GDS: the routed DEF with the cells' and macros' layouts, merged by KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(FINAL_DIR)/dbf_final.gds: $(FINAL_DIR)/dbf_final.def flow/merge_gds.py
+	klayout -zz -rd def_path=$< -rd gds_path=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(LAYOUT_LEFS)" -rd layouts="$(LAYOUT_GDS)" -r flow/merge_gds.py > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+.PHONY: clock route final gds
+clock: $(FLOW_DIR)/8_clock_repair.odb
+route: $(FLOW_DIR)/10_detail_route.odb
+final: $(FINAL_DIR)/dbf_final.def
+gds: $(FINAL_DIR)/dbf_final.gds
 
 # Placed timing and global route
 $(STAMP_DIR)/6_place_report: $(FLOW_DIR)/6_detail_place.def flow/place_report.tcl $(FLOW_COMMON)
@@ -88,8 +128,10 @@ picture: $(FLOW_DIR)/dbf_placed.png
 $(FLOW_DIR)/dbf_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_DIR)/6_detail_place.def
+# Floorplan and scan targets on the placed design, or on another stage's DEF
+CHECK_DEF ?= $(FLOW_DIR)/6_detail_place.def
+
+check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a DEF whose ingress pin was moved to the east edge

@@ -1,6 +1,6 @@
 # Capture of the SRAM outputs in the channels
 
-# Cells from an SRAM output to the flops that capture it, through at most two gates
+# Cells from an SRAM output to the flops that capture it, through a few levels of logic
 proc capture_cells {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -14,10 +14,12 @@ proc capture_cells {net depth} {
             }
             continue
         }
-        if {$depth == 0} continue
+        # Buffers and inverters do not count as a level of logic.
+        set level [expr {[regexp {^sg13g2_(buf|inv)_} [$master getName]] ? 0 : 1}]
+        if {$depth < $level} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set behind [capture_cells [$output getNet] [expr {$depth - 1}]]
+                set behind [capture_cells [$output getNet] [expr {$depth - $level}]]
                 if {[llength $behind]} {
                     lappend found $inst {*}$behind
                 }
@@ -27,13 +29,15 @@ proc capture_cells {net depth} {
     return $found
 }
 
-# An inclusive region over a channel holds the capture cells of the macros that face it
-proc fence_captures {name box macros} {
+# An inclusive region of one or more boxes holds the capture cells of the macros that face it
+proc fence_captures {name boxes macros} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [microns $x1] [microns $y1] [microns $x2] [microns $y2]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [microns $x1] [microns $y1] [microns $x2] [microns $y2]
+    }
     set members {}
     foreach macro $macros {
         foreach iterm [$macro getITerms] {
@@ -70,7 +74,10 @@ proc fence_pair_buffer_capture {} {
     lassign $banks lower_west lower_east upper_west upper_east
     lassign [box_microns $upper_east] - - right top
     set bottom [lindex [box_microns $lower_east] 1]
-    set box [list [expr {$right - $::capture_reach}] $bottom [expr {$right + $::capture_reach}] [expr {$top + $::capture_reach}]]
-    set count [fence_captures capture_pair_buffer $box $banks]
+    # The region starts a little east of the macros: capture cells inside the channel, or right at its end,
+    # crowded the wires that leave it.
+    set left [expr {$right + $::capture_clearance}]
+    set box [list $left $bottom [expr {$left + $::capture_reach}] [expr {$top + $::capture_reach}]]
+    set count [fence_captures capture_pair_buffer [list $box] $banks]
     puts "pair buffer capture: $count cells held at the east mouth"
 }

@@ -12,6 +12,11 @@ set slow_liberty [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_liberty [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set timing_corners {slow fast}
 
 # Paths
 set synth_netlist build/synth/dbf_synth.v
@@ -34,7 +39,8 @@ set halo_back 10.0
 set halo_pins 2.0
 
 # Line-buffer tier, west to east: chroma 12 13, luma 24 25, 26 27, 28 29, 30 31, chroma 14 15.
-# Each pair is {west macro, east macro} by g_row index; the west one is turned R90 (pins east), the east one R270.
+# Each pair is {west macro, east macro} by g_row index; the west one is turned R90 (pins east), the east one MXR90
+# (pins west), so that each bit's pins of the two macros stand at the same height across the channel.
 set line_buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set line_buffer_pattern {u_lb_ram.g_row\[%d\].u_sram}
 set line_buffer_pairs {{8 9} {0 1} {2 3} {4 5} {6 7} {10 11}}
@@ -48,13 +54,15 @@ set pair_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set pair_buffer_pattern {u_pb_ram.g_bank\[%d\].u_sram}
 set pair_buffer_banks {0 2 1 3}
 
-# Nets along the pair buffer's channel at the clock corridor
-# Write beats and address of the east column, read beats and address of the west column, enables.
-set pair_buffer_channel_nets [expr {2 * 32 + 8 + 2 * 32 + 8 + 6}]
+# Nets through the pair buffer's channel at its east mouth, where it is busiest
+# Read beats, addresses and enables of all four banks (the global route found about 210 nets at a mouth sized
+# for the 150 that cross the corridor).
+set pair_buffer_channel_nets [expr {4 * 32 + 4 * 8 + 4 * 4}]
 
 # The ingress writer sits at the channel's west mouth, about 1,000 cells at 60% density.
 set ingress_width 150.0
-set clock_corridor 30.0
+# The corridor carries the trunk and the wires between the channel and the band: 30 and 40 um overflowed.
+set clock_corridor 50.0
 
 # Power grid
 # TopMetal1 straps alternate VDD and VSS, so every row piece wider than one pitch and a strap meets both nets.
@@ -65,12 +73,18 @@ set tier_strap_offset 10.0
 set strap_pitch_horizontal 75.6
 
 # Routing
-# Adjustments leave room for pin access and the grid's vias, as judged at global route.
+# Adjustments leave room for pin access on Metal2 and Metal3, as judged at global route. The larger values of
+# 0.65 and 0.5 overflowed 12,074 edges after the clock tree (runs/route-1.rst).
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# The last few overflowing edges clear with more rounds than the router's default of 50.
+set congestion_iterations 300
 set vertical_layers {Metal2 Metal4}
 set horizontal_layers {Metal3 Metal5}
+# Channels are sized as if pin access beside the macros took these shares of the tracks, more than the global
+# route's adjustments above, because the macros' pins and the capture cells crowd them.
+set channel_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Channels keep a tenth of their tracks for their own cells' pins.
 set channel_reserve 1.1
 set channel_max_density 50
@@ -86,10 +100,11 @@ set south_pins {rst_n reg_clk reg_rst_n test_mode scan_en scan_in scan_out reg_r
 set clock_pin clk
 
 # Placement
-set place_density 0.58
+set place_density 0.50
 # Capture of SRAM read data: gates between pin and flop, and the reach of the region around the east mouth
 set capture_depth 3
 set capture_reach 200.0
+set capture_clearance 15.0
 
 # Scan
 set scan_chain_count 8
@@ -100,6 +115,27 @@ set scan_buffer sg13g2_buf_2
 set reset_ports {rst_n reg_rst_n}
 set scan_clock clk
 set scan_tail_clock reg_clk
+
+# Clock tree
+# The trunk runs from the south pin up the pair buffer's corridor and on to the branch point, one buffer per step.
+set trunk_buffer sg13g2_buf_16
+set trunk_step 350.0
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_max_skew 0.25
+set root_gate u_datapath_gate.u_cell
+# The cells' fanout limit is 8; leaves of six leave room for two more flip-flops per leaf.
+set leaf_size 6
+
+# Hold
+# The SRAMs' data, mask and address pins ask for long hold times, and a small margin covers extraction.
+set hold_margin 0.05
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Clock leaves that later changes may join
 set spare_leaf_units {u_regs u_sched u_ingress}

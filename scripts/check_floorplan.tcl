@@ -237,8 +237,8 @@ foreach pair $tier {
     if {[$west getOrient] ne "R90" || [pin_side $west] ne "right"} {
         lappend wrong "[$west getName] is [$west getOrient] with pins [pin_side $west], not R90 facing east"
     }
-    if {[$east getOrient] ne "R270" || [pin_side $east] ne "left"} {
-        lappend wrong "[$east getName] is [$east getOrient] with pins [pin_side $east], not R270 facing west"
+    if {[$east getOrient] ne "MXR90" || [pin_side $east] ne "left"} {
+        lappend wrong "[$east getName] is [$east getOrient] with pins [pin_side $east], not MXR90 facing west"
     }
     if {[[$west getBBox] xMax] >= [[$east getBBox] xMin]} {
         lappend wrong "[$west getName] is not west of [$east getName]"
@@ -271,7 +271,7 @@ if {[[$lower_west getBBox] xMin] - [$core xMin] >= [$core xMax] - [[$upper_east 
     lappend wrong "the pair buffer does not sit in the south-west"
 }
 result macros [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "[llength $macros] macros: six facing pairs R90/R270 on the north edge, pair buffer MX/R0 in the south-west"}]
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "[llength $macros] macros: six facing pairs R90/MXR90 on the north edge, pair buffer MX/R0 in the south-west"}]
 
 # Nets and their drivers
 proc net_of {inst pin} {

@@ -1,0 +1,38 @@
+# Global route on the repaired clock tree, with timing on the routes' parasitics
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage 8_clock_repair $timing_corners
+set reports $flow_dir/reports
+file mkdir $reports
+
+# The route is kept even where it overflows, so that the congestion report can be read; the check below then
+# stops the flow ahead of detailed routing.
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the routes' parasitics
+# Hold at the SRAM inputs and the SRAM read paths move most from the placement's estimate. The nets that the
+# repair changes are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/9_global_route_congestion.rpt -verbose
+
+# Antenna diodes on the global routes, so that detailed routing starts with them in place
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $reports/9_global_route_antenna.rpt
+write_guides $flow_dir/9_global_route.guide
+
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_global_route_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/9_global_route_timing.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/9_global_route_hold.rpt
+save_stage 9_global_route
