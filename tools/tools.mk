@@ -24,6 +24,11 @@ run_stage = $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(FLOW_DIR)/logs/$(1).
 # Overflow of the placed design's global route
 show_overflow = grep -h "GRT-9010\|GRT-9011" $(FLOW_DIR)/logs/6_place_report.out | tail -2
 
+# Overflow of a stage's last global route, from the router's congestion table: its Total line must count no track
+check_overflow = @overflow=$$(grep "^Total " $(FLOW_DIR)/logs/$(1).out | tail -1 | awk '{print $$NF}'); \
+	echo "global route of $(1): overflow $${overflow:-unknown}"; \
+	test "$$overflow" = 0 || { echo "detailed routing not started"; exit 1; }
+
 # Checks on a stage: a name in the constraints that matches nothing ends the run with an error
 run_stage_checks = FLOW_STAGE=$(1) $(LAYPNR) -threads $(TOOL_THREADS) --no-guess -exit -log $(FLOW_DIR)/logs/$(1)_checks.log \
 	tools/stage_checks.tcl > $(FLOW_DIR)/logs/$(1)_checks.out 2>&1 || { grep "FAIL\|ERROR\|Error" $(FLOW_DIR)/logs/$(1)_checks.out; exit 1; }
