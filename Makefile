@@ -28,9 +28,9 @@ lint:
 		-y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
 		$(RTL_FILES)
 
-# Function checks of the sign-off on the sources
+# Function checks of the sign-off on the sources, coverage included from RTL freeze on
 bench:
-	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and placement checks of the sign-off on the placed design
 early: $(FLOW_DIR)/6_detail_place.def

@@ -420,8 +420,11 @@ is turned R90 and the east one MXR90, a mirror image, so that bit ``i`` of
 both macros has its pins at the same height on either side of the channel.
 (With R270 the east macro's bits run the other way, and the multiplexer that
 selects between the two macros' read bits ended up to 780 um from one of
-them.) The read data's capture cells stand in the channel and below its
-mouth, and those of the pair buffer just east of its channel. West to
+them.) The macros' Metal2 pins lie flush with their pin edge, 0.25 um
+apart, so each pin edge is set 0.12 um past a Metal2 track (0.36 um before
+the next one), which lets a wire on the first track outside keep its
+spacing to the pins. The pair buffer's capture cells stand just east of its
+channel. West to
 east the channels hold chroma lines 12 and 13, luma 24 and 25, 26 and 27, 28
 and 29, 30 and 31, and chroma 14 and 15, so the frame lines 28 to 31 are
 central. The pair buffer sits in the south-west as two rows of two macros,

@@ -78,9 +78,13 @@ set tier_bottom [expr {$tier_bottom + $core_bottom}]
 set x $tier_left
 foreach pair $line_buffer_pairs {
     lassign $pair west east
+    # The macros' Metal2 pins lie flush with the pin edge, so each edge is put where the first Metal2 track
+    # outside it leaves a wire clear of the pins (route-1: markers at the pins of the west macros).
+    set x [expr {$x + [track_clearance_shift [expr {$x + $turned_width}] $pin_track_offset]}]
     place_macro_by_name [format $line_buffer_pattern $west] $line_buffer_master $x $tier_bottom R90
     set channel_left [expr {$x + $turned_width}]
     set x [expr {$channel_left + $line_buffer_channel}]
+    set x [expr {$x + [track_clearance_shift $x [expr {$track_pitch - $pin_track_offset}]]}]
     place_macro_by_name [format $line_buffer_pattern $east] $line_buffer_master $x $tier_bottom MXR90
     add_channel_blockage $channel_left $tier_bottom $x $core_top
     set x [grid_up [expr {$x + $turned_width + 2 * $halo_back}] $site_width]

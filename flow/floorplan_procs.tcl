@@ -52,6 +52,13 @@ proc place_macro_by_name {name master_name x y orientation} {
         [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]]
 }
 
+# Shift, from 0 to one track pitch, that brings an edge to the given offset from the tracks
+proc track_clearance_shift {edge offset} {
+    set pitch $::track_pitch
+    set now [expr {fmod($edge, $pitch)}]
+    return [expr {round(fmod($offset - $now + 2 * $pitch, $pitch) * 1000) / 1000.0}]
+}
+
 # Channels between macros take cells up to a density limit, so that their mouths keep tracks free
 proc add_channel_blockage {x1 y1 x2 y2} {
     create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::channel_max_density

@@ -45,6 +45,11 @@ set line_buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set line_buffer_pattern {u_lb_ram.g_row\[%d\].u_sram}
 set line_buffer_pairs {{8 9} {0 1} {2 3} {4 5} {6 7} {10 11}}
 
+# A turned line-buffer macro's pin edge stands this far past a Metal2 track (pitch 0.48 um), so that the next
+# track outside lies 0.36 um from the edge and a 0.2 um wire there keeps the 0.21 um spacing to the pins.
+set track_pitch 0.48
+set pin_track_offset 0.12
+
 # Nets through one channel mouth
 # Two macros' 32-bit read and write beats, address, three enables, two mask drivers, clock, reset, scan in, out and enable.
 set line_buffer_mouth_nets [expr {2 * (32 + 32) + 8 + 3 + 2 + 1 + 1 + 3}]

@@ -147,3 +147,25 @@ channel is now sized for the 176 nets of the mouth, its last 200 um hold no
 cells, whose wires to the band had filled the mouth, and the corridor is 50
 um wide. Run 11 has no overflow, with setup met and hold at +0.069 ns on the
 global route's parasitics, and goes on to detailed routing.
+
+Detailed route
+--------------
+
+Run 11 routed in detail to six Metal2 spacing markers and one antenna
+violation that a second pass did not clear. Every marker stood at a pin edge
+of a west (R90) line-buffer macro, beside a cluster of read, write and mask
+pins 0.25 um apart:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:_000935_ net:net25119
+           bbox = (2307.2600, 1671.7200) - (2307.4600, 1671.9200) on Layer Metal2
+
+The pins are Metal2 shapes flush with the macro's edge at x = 2307.10 um,
+and the first Metal2 track outside lay at 2307.36 um: a 0.2 um wire there is
+0.16 um from the pins, under the 0.21 um spacing. The floorplan now sets
+each pin edge 0.12 um past a track, so the first track outside lies 0.36 um
+from the edge. A trial of that floorplan at 6 threads routed with no
+marker and no antenna violation, and the scripted route ECO that follows
+detailed routing found nothing to reroute.
