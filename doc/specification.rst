@@ -451,10 +451,12 @@ four banks), which gives 60 um.
 The outline is computed from the synthesized netlist: the standard-cell area
 with the growth of the scan swap and 10% for later buffers, divided by the
 planned 46% utilization of the core outside the macros, plus the macro area,
-on a 1.4:1 rectangle. For the current netlist (1,892,938 um2 of cells,
-281,087 um2 of scan growth) that gives a core of 3,049 x 2,181 um, about 1.5
-times the plan's 2,060 x 1,470 um, because the netlist is about four times
-the planned 32,000 cells. Utilization is measured by the floorplan check as
+on a 1.4:1 rectangle. For the frozen netlist (1,888,585 um2 of cells and
+281,087 um2 of scan growth, with 1,503,233 um2 of macros) that gives a core
+of 3,047.04 x 2,177.28 um and, with 10 um margins, a die of 3,067.20 x
+2,199.96 um. That is about 1.5 times the plan's 2,060 x 1,470 um in each
+direction, because the netlist is about four times the planned 32,000 cells.
+The routed design fills 46.6% of the core outside the macros. Utilization is measured by the floorplan check as
 standard-cell area over the core area outside the macros; the band between
 the tiers and each channel are reported too and should stay under about
 60%.

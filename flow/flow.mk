@@ -123,11 +123,14 @@ $(STAMP_DIR)/4_global_place.checked: $(FLOW_DIR)/4_global_place.odb flow/stage_c
 	@grep -h "^stage checks" $(FLOW_DIR)/logs/4_global_place_checks.out
 	@touch $@
 
-# Layout picture of the placed design
-picture: $(FLOW_DIR)/dbf_placed.png
+# Layout pictures of the placed and the routed design
+picture: $(FLOW_DIR)/dbf_placed.png $(FLOW_DIR)/dbf_routed.png
 
 $(FLOW_DIR)/dbf_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=density PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+$(FLOW_DIR)/dbf_routed.png: $(FLOW_DIR)/final/dbf_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=clock PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
 
 # Floorplan and scan targets on the placed design, or on another stage's DEF
 CHECK_DEF ?= $(FLOW_DIR)/6_detail_place.def
