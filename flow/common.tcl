@@ -23,11 +23,11 @@ proc read_libraries {{corners slow}} {
 
 # A stage starts from the checkpoint of the one before
 # From the clock tree on, the stages time setup and hold at the slow and fast corners with propagated clocks.
-proc open_stage {name {corners slow}} {
+proc open_stage {name {corners slow} {sdc ""}} {
     global flow_dir layout_sdc platform_dir
     read_libraries $corners
     read_db $flow_dir/$name.odb
-    read_sdc $layout_sdc
+    read_sdc [expr {$sdc eq "" ? $layout_sdc : $sdc}]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 10_route_eco $timing_corners
+open_stage 10_shift_eco $timing_corners
 set final_dir $flow_dir/final
 set reports $flow_dir/reports
 file mkdir $final_dir

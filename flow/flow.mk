@@ -54,6 +54,7 @@ $(eval $(call layout_stage,8_clock_repair,flow/clock_repair.tcl,$(FLOW_DIR)/7_cl
 $(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(FLOW_DIR)/8_clock_repair.def))
 $(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/9_global_route.def $(FLOW_DIR)/9_global_route.routable))
 $(eval $(call layout_stage,10_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/10_detail_route.def))
+$(eval $(call layout_stage,10_shift_eco,flow/shift_eco.tcl,$(FLOW_DIR)/10_route_eco.def constraints/shift.sdc))
 
 # Detailed routing starts only from a global route without overflow
 $(FLOW_DIR)/9_global_route.routable: $(FLOW_DIR)/9_global_route.odb
@@ -63,7 +64,7 @@ $(FLOW_DIR)/9_global_route.routable: $(FLOW_DIR)/9_global_route.odb
 # Final database, DEF, netlist and parasitics
 FINAL_DIR := $(FLOW_DIR)/final
 
-$(STAMP_DIR)/11_final: $(FLOW_DIR)/10_route_eco.def flow/final.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/11_final: $(FLOW_DIR)/10_shift_eco.def flow/final.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FINAL_DIR)/dbf_final.def: $(STAMP_DIR)/11_final
@@ -87,7 +88,7 @@ $(FINAL_DIR)/dbf_final.gds: $(FINAL_DIR)/dbf_final.def flow/merge_gds.py
 
 .PHONY: clock route final gds
 clock: $(FLOW_DIR)/8_clock_repair.odb
-route: $(FLOW_DIR)/10_route_eco.odb
+route: $(FLOW_DIR)/10_shift_eco.odb
 final: $(FINAL_DIR)/dbf_final.def
 gds: $(FINAL_DIR)/dbf_final.gds
 

@@ -1,4 +1,5 @@
-# Routing repair by ECO: the wires that pass a macro pin at the detailed route's last markers are routed again
+# ECO on the routed design in functional mode: port buffers on the scan inputs, electrical and timing repair on
+# extracted wires, and the wires that pass a macro pin at the detailed route's last markers routed again
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -54,7 +55,28 @@ foreach marker [read_markers $reports/10_detail_route_drc.rpt] {
 }
 puts "route ECO: [llength $rerouted] nets routed again: $rerouted"
 
+# Scan inputs that the stitch joined straight to a flop get a buffer of their own.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [lindex $loads 0]]} continue
+    insert_buffer -buffer_cell $scan_buffer -net [$net getName] -buffer_name scan_in_buffer -net_name scan_in_net
+    incr buffered
+}
+puts "route ECO: $buffered scan inputs buffered"
+detailed_placement
+
+# Repair on extracted wires
+# Slew and load limits that the estimates missed, setup and hold are repaired, and the changed nets routed again.
+# Sign-off's slow corner takes the maximum wire resistance and capacitance, about 11% above the rules that this
+# extraction uses, so setup is repaired with a margin (route-1: -0.23 ns at sign-off where this read +0.22).
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -extract_args $extract_args -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+    -route_args $route_args
+
 detailed_route -output_drc $reports/10_route_eco_drc.rpt {*}$route_args
 if {[check_antennas] > 0} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -131,9 +131,16 @@ set root_gate u_datapath_gate.u_cell
 # The cells' fanout limit is 8; leaves of six leave room for two more flip-flops per leaf.
 set leaf_size 6
 
-# Hold
+# Hold and setup margins
 # The SRAMs' data, mask and address pins ask for long hold times, and a small margin covers extraction.
 set hold_margin 0.05
+set routed_setup_margin 0.3
+set shift_sdc constraints/shift.sdc
+# The chain outputs' hold in shift mode keeps a margin for sign-off, which read 0.5 ns less than this flow there.
+# Their delay cells are the shortest ones, because the functional mode bounds the same paths from above.
+set scan_out_delay_cell sg13g2_dlygate4sd1_1
+set scan_out_hold_margin 0.7
+set scan_out_delay_limit 12
 
 # Antennas
 set antenna_diode sg13g2_antennanp

@@ -23,11 +23,32 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# register port request, address and data into clk; done level back into reg_clk
+# Register port: request, done level and status bits through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the request level is synchronized into clk before the held address and data are sampled"
+from = ["u_regport.request", "u_regport.done_level", "u_regport.core_reset", "u_regs.irq_enable[1]"]
+reason = "the request level goes into clk and the done level back into reg_clk; the sticky CORE_RESET status and its interrupt enable (IRQ_ENABLE bit 1) reach the other domain through synchronizers as well (specification, Clocks, resets and modes)"
+
+# Held address, write data and read data, taken once the request or done level is through its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.addr", "u_regport.we", "u_regport.wdata"]
+to = ["u_regs.*"]
+reason = "the host holds address, write flag and data until reg_ack, and clk samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.core_reset_clear"]
+to = ["u_regport.reg_rdata", "u_regport.core_reset"]
+reason = "read data and the CORE_RESET clear are held in clk until the done level has passed its synchronizer into reg_clk"
+
+# The scan chain's tail in functional mode
+[[crossing]]
+scheme = "static"
+from = ["u_regport.u_core_reset.stage[1]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries the tail of chain 4 only in shift mode; in functional mode nothing reads it"
 
 [[crossing]]
 scheme = "reset"
