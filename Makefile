@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include tools/netsim.mk
+include tools/checks.mk
 
 # Protocol models (outside CI)
 model:
@@ -38,7 +39,8 @@ early: $(FLOW_DIR)/6_detail_place.def
 
 # Sign-off: the whole command on the routed design, then the project's own checks on it.
 # Each own check is tried, and the summary line counts them; make fails if the command or a check fails.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops idle-power clock-report
+OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops gated-flops-fault \
+	idle-power idle-power-fault clock-report clock-report-fault
 
 signoff: $(FLOW_DIR)/final/dbf_final.gds
 	@status=0; \

@@ -75,7 +75,7 @@ detailed_placement
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -extract_args $extract_args -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -route_args $route_args
+    -design_args [list -cap_margin $routed_load_margin -slew_margin $routed_load_margin] -route_args $route_args
 
 detailed_route -output_drc $reports/10_route_eco_drc.rpt {*}$route_args
 if {[check_antennas] > 0} {

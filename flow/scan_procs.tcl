@@ -337,6 +337,24 @@ proc port_buffer {name location} {
     return $buffer
 }
 
+# Lockup latch after a flop, open while that flop's clock is low; returns the latch's output net
+proc lockup_latch {name last shift} {
+    set latch [new_inst $::lockup_master $name]
+    $latch setLocation {*}[inst_center $last]
+    $latch setPlacementStatus PLACED
+    connect_pin $latch D $shift
+    connect_pin $latch GATE_N [net_of $last CLK]
+    set high [new_inst sg13g2_tiehi ${name}_tie]
+    $high setLocation {*}[inst_center $last]
+    $high setPlacementStatus PLACED
+    set high_net [new_net ${name}_reset]
+    connect_pin $high L_HI $high_net
+    connect_pin $latch RESET_B $high_net
+    set output [new_net ${name}_q]
+    connect_pin $latch Q $output
+    return $output
+}
+
 # Wiring of one chain: scan_in, the flops through their SCD pins, an optional lockup latch and tail, scan_out
 proc stitch_chain {index flops tail_flops} {
     set block [ord::get_db_block]
@@ -354,26 +372,17 @@ proc stitch_chain {index flops tail_flops} {
         set shift [output_net $inst]
     }
 
-    # Lockup latch, open while the clock of the last main flop is low
+    # Lockup latches, open while the clock of the flop before them is low
+    # The tail's clock arrives about 2 ns ahead of the core clock's mean, from which the shift budgets count, so
+    # a second latch after the tail moves scan_out's change to the tail's falling edge (signoff-1: its hold
+    # missed by 1.8 ns, and delay cells for it broke the functional budget of the same path).
     if {[llength $tail_flops]} {
-        set last [lindex $flops end]
-        set latch [new_inst $::lockup_master scan_lockup_$index]
-        $latch setLocation {*}[inst_center $last]
-        $latch setPlacementStatus PLACED
-        connect_pin $latch D $shift
-        connect_pin $latch GATE_N [net_of $last CLK]
-        set high [new_inst sg13g2_tiehi scan_lockup_${index}_tie]
-        $high setLocation {*}[inst_center $last]
-        $high setPlacementStatus PLACED
-        set high_net [new_net scan_lockup_${index}_reset]
-        connect_pin $high L_HI $high_net
-        connect_pin $latch RESET_B $high_net
-        set shift [new_net scan_lockup_${index}_q]
-        connect_pin $latch Q $shift
+        set shift [lockup_latch scan_lockup_$index [lindex $flops end] $shift]
         foreach inst $tail_flops {
             connect_pin $inst SCD $shift
             set shift [output_net $inst]
         }
+        set shift [lockup_latch scan_lockup_${index}_out [lindex $tail_flops end] $shift]
     }
 
     # Output buffer to the pin, in place of the tie that the RTL drives it with

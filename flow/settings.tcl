@@ -135,11 +135,13 @@ set leaf_size 6
 # The SRAMs' data, mask and address pins ask for long hold times, and a small margin covers extraction.
 set hold_margin 0.05
 set routed_setup_margin 0.3
+# Loads and slews keep 15% from their limits for the same reason (signoff-1: 336 fF where the limit is 300).
+set routed_load_margin 15
 set shift_sdc constraints/shift.sdc
-# The chain outputs' hold in shift mode keeps a margin for sign-off, which read 0.5 ns less than this flow there.
-# Their delay cells are the shortest ones, because the functional mode bounds the same paths from above.
+# Chain outputs whose hold in shift mode is short get delay cells, the shortest ones, because the functional mode
+# bounds the same paths from above. Sign-off passed every chain output but chain 4's with no delay cell at all.
 set scan_out_delay_cell sg13g2_dlygate4sd1_1
-set scan_out_hold_margin 0.7
+set scan_out_hold_margin 0.3
 set scan_out_delay_limit 12
 
 # Antennas

@@ -116,8 +116,9 @@ module dbf_scan_tb;
     stream_length = 2 * RUN + longest;
 
     // Shift
-    // scan_in changes at the falling edge. After rising edge k, the last flop of a chain of length L
-    // holds the bit that entered at edge k - L + 1; it is read at the next falling edge.
+    // scan_in changes a quarter period after the falling edge. After rising edge k, the last flop of a chain of length L
+    // holds the bit that entered at edge k - L + 1; it is read a quarter period after the next falling
+    // edge, because chain 4 ends on a lockup latch that passes its tail only while the clock is low.
     for (int t = 0; t < stream_length + longest; t++) begin
       logic [CHAINS-1:0] entering;
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -130,6 +131,7 @@ module dbf_scan_tb;
       shift_clock = 1'b1;
       #(HALF_PERIOD);
       shift_clock = 1'b0;
+      #(HALF_PERIOD / 2);
 
       for (int chain = 0; chain < CHAINS; chain++) begin
         int index;
