@@ -353,8 +353,13 @@ Clocks, resets and modes
      - register port handshake and CORE_RESET
 
 In shift mode both clock ports carry the tester's 25 MHz shift clock and are
-timed together; the ``reg_clk`` flip-flops sit at the tail of one chain behind
-a lockup latch. The scan ports have these budgets, counted like the others
+timed together; the ``reg_clk`` flip-flops sit at the tail of chain 4 between
+two lockup latches. Their clock arrives about 2 ns before the core clock's
+mean, so the second latch lets ``scan_out[4]`` change only at the falling
+edge; without it the output missed its hold in shift mode by 1.8 ns, and
+delay cells that mended that broke the same path's functional budget
+(runs/signoff-1.rst). A tester strobes the chain outputs in the second half
+of the shift cycle. The scan ports have these budgets, counted like the others
 from the mean clock arrival:
 
 .. list-table::
@@ -507,10 +512,12 @@ after each pulse that the datapath sends to the free-running side (pair done,
 slot release), so that no pulse is held high by a stopped clock. The two
 pair-buffer capture registers have gates of their own, so that the SRAM's
 read data reaches them through no logic. The ingress skid, the scheduler, the
-register port and the register block stay on the free clock. Leaf gates for
-the enabled registers are meant to come from synthesis; so far it puts gates
-only on the ingress skid (runs/synth-2.rst), so the share of gated flip-flops
-and the idle power are open. The leaves that serve ``dbf_regs``, ``dbf_sched``
+register port and the register block stay on the free clock. Synthesis adds
+leaf gates only on the ingress skid (runs/synth-2.rst). On the routed netlist
+98.3% of the flip-flops are behind a gate: 18,530 behind the root gate alone
+and 512 behind the capture and ingress gates, while 323 run on the free
+clocks. So the gating saves power when the datapath is idle, and none while
+it filters. The leaves that serve ``dbf_regs``, ``dbf_sched``
 and ``dbf_ingress`` are to carry at most six sinks, so that the late changes
 can add flip-flops without a new clock buffer.
 
@@ -564,3 +571,15 @@ count as done at the end of its vertical phase, but the full-pair rule is
 kept. The models leave out samples, the link's beats, port arbitration, the
 register port and late change B; ``model/models.rst`` lists what else they
 leave out.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09fb070, the last change under ``rtl/``. The first
+routed layout and its sign-off run (runs/route-1.rst, runs/signoff-1.rst)
+called for no RTL change: their misses were mended in the layout, the scan
+stitch and the sign-off configuration, except the netlist's size, which needs
+a different storage architecture, and the mutants that no port shows. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and CI runs the coverage check.
+

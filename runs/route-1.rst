@@ -169,3 +169,23 @@ each pin edge 0.12 um past a track, so the first track outside lies 0.36 um
 from the edge. A trial of that floorplan at 6 threads routed with no
 marker and no antenna violation, and the scripted route ECO that follows
 detailed routing found nothing to reroute.
+
+ECO stages and the final layout
+-------------------------------
+
+The final flow (commit 6fafbff) adds, after detailed routing, two scripted
+ECO stages on the routed database. ``flow/route_eco.tcl`` routes again the
+wires at any marker left by detailed routing (none in the final run),
+buffers the scan inputs that the stitch joined straight to a flip-flop (5),
+and repairs on extracted wires with a 0.3 ns setup margin and 15% from the
+load and slew limits (two rounds kept, setup slack +0.370 ns and hold
++0.052 ns on the flow's extraction). ``flow/shift_eco.tcl`` reads the shift
+constraints alone, repairs hold, and gives four chain outputs one or two of
+the shortest delay cells. Chain 4 now ends on a second lockup latch
+(runs/signoff-1.rst). After the repair the whole design is routed globally
+once more, which cleared a single track of overflow that the incremental
+route had left beside the repaired nets. The final global route has no
+overflow, and detailed routing and both ECO stages end with no marker and
+no antenna violation. The routed netlist passes the scan shift through all
+eight chains and the reset check, and the floorplan check reads 46.6% of
+the core outside the macros.

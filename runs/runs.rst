@@ -54,3 +54,31 @@ record below that names its commit.
      - not timed (no tree)
      - 10,611 edges, 15,002 tracks
      - not routed
+   * - `route-1 <route-1.rst>`_
+     - clock tree, global and detailed route (run 11)
+     - 148,672 components at the tree
+     - 
+     - 0.000 at global route
+     - 0
+     - +0.069 at global route
+     - 0
+     - 0 markers, 0 antenna violations
+   * - `signoff-1 <signoff-1.rst>`_
+     - whole sign-off run on route-1's layout
+     - 111,680 logic cells
+     - 
+     - -0.229 (6 endpoints)
+     - -0.815
+     - -1.785 (shift, scan_out[4])
+     - 0
+     - see the record
+   * - `signoff-2 <signoff-1.rst>`_
+     - sign-off checks on the final layout, after the ECO stages
+     - 111,680 logic cells
+     - 
+     - -0.261 (66 endpoints)
+     - -4.77
+     - met, both modes
+     - 0
+     - 0 in the router's own check
+

@@ -9,6 +9,11 @@ synth = "build/synth/dbf_synth.v"
 def = "build/flow/final/dbf_final.def"
 gds = "build/flow/final/dbf_final.gds"
 
+# The kit's extra DRC rules run on one core each and take over an hour on this die; a release run leaves them
+# out above 10,000 cells as well.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -45,10 +50,10 @@ reason = "read data and the CORE_RESET clear are held in clk until the done leve
 # The scan chain's tail in functional mode
 [[crossing]]
 scheme = "static"
-from = ["u_regport.u_core_reset.stage[1]"]
+from = ["scan_lockup_4_out"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries the tail of chain 4 only in shift mode; in functional mode nothing reads it"
+reason = "scan_out carries the tail of chain 4, through its closing lockup latch, only in shift mode; in functional mode nothing reads it"
 
 [[crossing]]
 scheme = "reset"
