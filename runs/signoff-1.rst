@@ -116,8 +116,8 @@ on chain 4, the full global route after repair):
 The crossing entry for the scan chain's tail still named the flip-flop that
 the new latch follows; it now names ``scan_lockup_4_out`` (a run of ``--only crossings`` then passed, 7 of 7 items). The run was
 stopped by mistake before its ``routing`` and ``clocks`` lines, which were
-run again on their own: ``clocks`` and ``routing`` had
-not reported when this record was written. The router's own check found no
+run again on their own: ``clocks`` then passed (16 of
+16 items); ``routing`` had not reported when this record was written. The router's own check found no
 marker on the final layout..
 Hold passes in both modes at every corner, the chain outputs included, and
 so do slew, load and the port buffers. Setup misses at the slow corner on the
