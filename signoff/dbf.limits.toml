@@ -1,8 +1,8 @@
 # Arcachon-DBF: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-# twice the estimate of about 32,000 cells
-cells = 64000
+# twice the planned size of about 112,000 cells, corrected from the first synthesis at FILTER_LINES = 4
+cells = 224000
 
 [limits]
 ir_drop_pct = 3
@@ -64,3 +64,15 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 112
+
+# outline at 46% utilization outside the macros and 1.4:1, from the frozen netlist (die 3,067.20 x 2,199.96 um)
+[[goal]]
+figure = "die_area_um2"
+min = 6612000
+max = 6883000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.37
+max = 1.43
