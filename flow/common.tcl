@@ -31,11 +31,63 @@ proc open_stage {name {corners slow} {sdc ""}} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    source $platform_dir/setRC.tcl
-    set_routing_layers -signal $::signal_layers
+    corner_wire_rc $corners
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layer adjustment} $::layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+}
+
+# The platform's wire values, with each corner's capacitance scaled as sign-off scales it
+proc corner_wire_rc {corners} {
+    source $::platform_dir/setRC.tcl
+    set file [open $::platform_dir/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $corners {
+        if {![dict exists $::wire_capacitance_scale $corner]} continue
+        set scale [dict get $::wire_capacitance_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line - command capacitance]} continue
+            regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}]" line
+            if {[llength $corners] > 1} {
+                append line " -corner $corner"
+            }
+            eval $line
+        }
+    }
+}
+
+# Runtime copy of the extraction rules for one corner
+proc corner_rules {corner} {
+    set rules $::flow_dir/rules/$corner.rules
+    if {![file exists $rules]} {
+        file mkdir [file dirname $rules]
+        exec python3 flow/scale_rules.py $::platform_dir/rcx_patterns.rules $rules [dict get $::wire_capacitance_scale $corner]
+    }
+    return $rules
+}
+
+# Copy of a SPEF file whose capacitance unit is scaled
+proc scale_spef {source target scale} {
+    set in [open $source]
+    set out [open $target.new w]
+    fconfigure $in -translation binary
+    fconfigure $out -translation binary
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line - value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            break
+        }
+        puts $out $line
+    }
+    if {[eof $in]} {
+        error "$source: no capacitance unit"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    file rename -force $target.new $target
 }
 
 proc save_stage {name} {

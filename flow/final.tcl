@@ -16,15 +16,12 @@ write_def $final_dir/dbf_final.def
 write_verilog -remove_cells $fill_cells $final_dir/dbf_final.v
 write_sdc $final_dir/dbf_final.sdc
 
+# Parasitics for each corner
+# One extraction with the kit's rules gives the typical corner. The slow and fast files are the same network
+# with the capacitance unit scaled, as sign-off reads them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/dbf_final.spef
-
-# Reports at both corners
-report_wns -digits 3 > $reports/11_final_wns.rpt
-report_tns -digits 3 > $reports/11_final_tns.rpt
-report_worst_slack -min -digits 3 > $reports/11_final_hold.rpt
-report_clock_latency -digits 3 > $reports/11_final_clock.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/11_final_timing.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/11_final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_electrical.rpt
+foreach corner {slow fast} {
+    scale_spef $final_dir/dbf_final.spef $final_dir/dbf_final_$corner.spef [dict get $wire_capacitance_scale $corner]
+}
 report_design_area

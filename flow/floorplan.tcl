@@ -7,7 +7,7 @@ read_libraries
 read_verilog $synth_netlist
 link_design dbf
 read_sdc $layout_sdc
-source $platform_dir/setRC.tcl
+corner_wire_rc slow
 
 set block [ord::get_db_block]
 set db [ord::get_db]

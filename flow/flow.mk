@@ -2,6 +2,8 @@
 # Each step reruns only when the content of its inputs changes: it depends on a stamp that holds their hashes.
 
 include tools/tools.mk
+-include flow/views.mk
+-include flow/eco.mk
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -10,7 +12,7 @@ DESIGN_JSON ?= design.json
 OPENROAD ?= openroad
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/layout.sdc constraints/func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/layout.sdc constraints/func.sdc flow/scale_rules.py
 
 # Stamp of the prerequisites' contents, rewritten only when they differ
 define content_stamp
@@ -53,7 +55,7 @@ $(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(FLOW_DIR)/6_detail
 $(eval $(call layout_stage,8_clock_repair,flow/clock_repair.tcl,$(FLOW_DIR)/7_clock_tree.def))
 $(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(FLOW_DIR)/8_clock_repair.def))
 $(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/9_global_route.def $(FLOW_DIR)/9_global_route.routable))
-$(eval $(call layout_stage,10_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/10_detail_route.def))
+$(eval $(call layout_stage,10_route_eco,flow/route_eco.tcl,$(FLOW_DIR)/10_detail_route.def tools/route_repair.tcl))
 $(eval $(call layout_stage,10_shift_eco,flow/shift_eco.tcl,$(FLOW_DIR)/10_route_eco.def constraints/shift.sdc))
 
 # Detailed routing starts only from a global route without overflow
@@ -70,9 +72,23 @@ $(STAMP_DIR)/11_final: $(FLOW_DIR)/10_shift_eco.def flow/final.tcl $(FLOW_COMMON
 $(FINAL_DIR)/dbf_final.def: $(STAMP_DIR)/11_final
 	@mkdir -p $(FINAL_DIR)
 	$(call run_stage,11_final,flow/final.tcl)
-	@cat $(FLOW_DIR)/reports/11_final_wns.rpt $(FLOW_DIR)/reports/11_final_tns.rpt $(FLOW_DIR)/reports/11_final_hold.rpt
 
-$(FINAL_DIR)/dbf_final.v $(FINAL_DIR)/dbf_final.spef $(FINAL_DIR)/dbf_final.sdc: $(FINAL_DIR)/dbf_final.def ;
+FINAL_FILES := $(addprefix $(FINAL_DIR)/dbf_final,.v .sdc .odb .spef _slow.spef _fast.spef)
+$(FINAL_FILES): $(FINAL_DIR)/dbf_final.def ;
+
+# Timing of the final layout, one session for each mode and corner as sign-off times it
+FINAL_TIMING := func_slow func_fast shift_fast
+$(STAMP_DIR)/11_final_timing: $(FINAL_DIR)/dbf_final.def flow/final_timing.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/reports/11_final_timing.done: $(STAMP_DIR)/11_final_timing
+	@for report in $(FINAL_TIMING); do \
+	  REPORT_MODE=$${report%_*} REPORT_CORNER=$${report#*_} $(call run_stage,11_final_$$report,flow/final_timing.tcl); \
+	  head -3 $(FLOW_DIR)/reports/11_final_$$report.rpt; \
+	done
+	@touch $@
+
+final-timing: $(FLOW_DIR)/reports/11_final_timing.done
 
 # GDS: the routed DEF with the cells' and macros' layouts, merged by KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -86,7 +102,7 @@ $(FINAL_DIR)/dbf_final.gds: $(FINAL_DIR)/dbf_final.def flow/merge_gds.py
 		|| { tail -5 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
 
-.PHONY: clock route final gds
+.PHONY: clock route final gds final-timing
 clock: $(FLOW_DIR)/8_clock_repair.odb
 route: $(FLOW_DIR)/10_shift_eco.odb
 final: $(FINAL_DIR)/dbf_final.def

@@ -9,3 +9,8 @@ source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_edge -max 2.0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+
+# Data slew
+# Long nets behind 1x cells reached 1.4 ns of slew at the slow corner, within the library's 2.5 ns, and cost up
+# to 1.2 ns a stage there. The layout keeps data slews to 0.6 ns, so that repair buffers such nets.
+set_max_transition 0.6 [current_design]

@@ -70,12 +70,12 @@ detailed_placement
 
 # Repair on extracted wires
 # Slew and load limits that the estimates missed, setup and hold are repaired, and the changed nets routed again.
-# Sign-off's slow corner takes the maximum wire resistance and capacitance, about 11% above the rules that this
-# extraction uses, so setup is repaired with a margin (route-1: -0.23 ns at sign-off where this read +0.22).
+# The extraction takes the slow corner's capacitance, as sign-off does there, so setup is repaired against the
+# wires it will be judged on. Hold at the fast corner then reads a little long, which its margin covers, and the
+# shift-mode stage repairs hold with the fast corner's capacitance.
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1]
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -extract_args $extract_args -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -design_args [list -cap_margin $routed_load_margin -slew_margin $routed_load_margin] -route_args $route_args
+set extract_args [list -ext_model_file [corner_rules slow]]
+source tools/route_repair.tcl
 
 detailed_route -output_drc $reports/10_route_eco_drc.rpt {*}$route_args
 if {[check_antennas] > 0} {

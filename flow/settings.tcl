@@ -61,8 +61,9 @@ set pair_buffer_banks {0 2 1 3}
 
 # Nets through the pair buffer's channel at its east mouth, where it is busiest
 # Read beats, addresses and enables of all four banks (the global route found about 210 nets at a mouth sized
-# for the 150 that cross the corridor).
-set pair_buffer_channel_nets [expr {4 * 32 + 4 * 8 + 4 * 4}]
+# for the 150 that cross the corridor), and 16 for the hold cells and read-data buffers that the repair puts at
+# the mouth: with the slow and fast corners' own wire capacitance, 176 overflowed 10 tracks there (runs/route-2.rst).
+set pair_buffer_channel_nets [expr {4 * 32 + 4 * 8 + 4 * 4 + 16}]
 
 # The ingress writer sits at the channel's west mouth, about 1,000 cells at 60% density.
 set ingress_width 150.0
@@ -123,18 +124,27 @@ set scan_tail_clock reg_clk
 
 # Clock tree
 # The trunk runs from the south pin up the pair buffer's corridor and on to the branch point, one buffer per step.
+# Buffers 700 um apart on Metal4 and Metal5: at 350 um on Metal2 and Metal3 the trunk took 0.97 ns to the branch
+# point, most of it in the buffers' own delay (runs/clock-1.rst).
 set trunk_buffer sg13g2_buf_16
-set trunk_step 350.0
+set trunk_step 700.0
+set clock_layers Metal4-Metal5
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_max_skew 0.25
 set root_gate u_datapath_gate.u_cell
 # The cells' fanout limit is 8; leaves of six leave room for two more flip-flops per leaf.
 set leaf_size 6
 
+# Wire parasitics by corner
+# Sign-off extracts with the kit's rules and takes the capacitance 12% higher at the slow corner and 12% lower at
+# the fast one. The flow's estimates and extractions do the same.
+set wire_capacitance_scale {slow 1.12 fast 0.88}
+
 # Hold and setup margins
 # The SRAMs' data, mask and address pins ask for long hold times, and a small margin covers extraction.
+# Routed repair aims 0.15 ns past the sign-off's aim of +0.05 ns, for the late changes to come.
 set hold_margin 0.05
-set routed_setup_margin 0.3
+set routed_setup_margin 0.15
 # Loads and slews keep 15% from their limits for the same reason (signoff-1: 336 fF where the limit is 300).
 set routed_load_margin 15
 set shift_sdc constraints/shift.sdc

@@ -7,9 +7,10 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage 10_route_eco $timing_corners $shift_sdc
 set reports $flow_dir/reports
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set extract_args [list -ext_model_file [corner_rules fast]]
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1]
 
+# Hold is repaired on the fast corner's smaller capacitance, as sign-off reads it there.
 remove_fillers
 extract_parasitics {*}$extract_args
 global_route -start_incremental
