@@ -3,7 +3,8 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
-TOOL_THREADS := 8
+# Layout runs repeat exactly only at one thread count: six, so that other runs keep the rest of the machine.
+TOOL_THREADS := 6
 
 # The same views as flow/settings.tcl
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
