@@ -73,12 +73,21 @@ $(FINAL_DIR)/dbf_final.def: $(STAMP_DIR)/11_final
 	@mkdir -p $(FINAL_DIR)
 	$(call run_stage,11_final,flow/final.tcl)
 
-FINAL_FILES := $(addprefix $(FINAL_DIR)/dbf_final,.v .sdc .odb .spef _slow.spef _fast.spef)
+FINAL_FILES := $(addprefix $(FINAL_DIR)/dbf_final,.v .sdc .odb)
 $(FINAL_FILES): $(FINAL_DIR)/dbf_final.def ;
+
+# The final parasitics come from OpenROAD's extraction, which sign-off uses: the layout tool's own extraction read
+# two of the worst 20 setup paths 80 and 122 ps kinder (runs/route-2.rst).
+$(FINAL_DIR)/dbf_final.spef: $(FINAL_DIR)/dbf_final.def flow/final_spef.tcl
+	$(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/final_spef.tcl > $(FLOW_DIR)/logs/11_final_spef.out 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/11_final_spef.out; exit 1; }
+
+$(FINAL_DIR)/dbf_final_slow.spef $(FINAL_DIR)/dbf_final_fast.spef: $(FINAL_DIR)/dbf_final.spef ;
 
 # Timing of the final layout, one session for each mode and corner as sign-off times it
 FINAL_TIMING := func_slow func_fast shift_fast
-$(STAMP_DIR)/11_final_timing: $(FINAL_DIR)/dbf_final.def flow/final_timing.tcl constraints/shift.sdc $(FLOW_COMMON)
+$(STAMP_DIR)/11_final_timing: $(FINAL_DIR)/dbf_final.def $(FINAL_DIR)/dbf_final.spef flow/final_timing.tcl constraints/shift.sdc \
+		$(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/reports/11_final_timing.done: $(STAMP_DIR)/11_final_timing
@@ -105,7 +114,7 @@ $(FINAL_DIR)/dbf_final.gds: $(FINAL_DIR)/dbf_final.def flow/merge_gds.py
 .PHONY: clock route final gds final-timing
 clock: $(FLOW_DIR)/8_clock_repair.odb
 route: $(FLOW_DIR)/10_shift_eco.odb
-final: $(FINAL_DIR)/dbf_final.def
+final: $(FINAL_DIR)/dbf_final.def $(FINAL_DIR)/dbf_final.spef
 gds: $(FINAL_DIR)/dbf_final.gds
 
 # Placed timing and global route
