@@ -155,8 +155,9 @@ picture: $(FLOW_DIR)/dbf_placed.png $(FLOW_DIR)/dbf_routed.png
 $(FLOW_DIR)/dbf_placed.png: $(FLOW_DIR)/6_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=density PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-$(FLOW_DIR)/dbf_routed.png: $(FLOW_DIR)/final/dbf_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=clock PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+# The routed picture is drawn from the DEF: OpenROAD's image can't colour cells by unit without its window.
+$(FLOW_DIR)/dbf_routed.png: $(FLOW_DIR)/final/dbf_final.def flow/unit_picture.py
+	python3 flow/unit_picture.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 # Floorplan and scan targets on the placed design, or on another stage's DEF
 CHECK_DEF ?= $(FLOW_DIR)/6_detail_place.def

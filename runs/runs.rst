@@ -81,4 +81,12 @@ record below that names its commit.
      - met, both modes
      - 0
      - 0 in the router's own check
-
+   * - `route-2 <route-2.rst>`_ run B
+     - final layout, sign-off slack and clocks (commit 7359e89 flow, 461316a in the project)
+     - 111,680 logic cells
+     - 2,581,184 (50.3% of the core outside the macros)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - 0
+     - 0 in the router's own check
