@@ -4,13 +4,15 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all model cases model-test lint bench early signoff ci clean
+.PHONY: all model cases model-test lint bench early ci clean own-checks
 
 all: place
 
 include flow/flow.mk
 include tools/netsim.mk
 include tools/checks.mk
+-include eco/eco.mk
+include tools/route_check.mk
 
 # Protocol models (outside CI)
 model:
@@ -37,22 +39,56 @@ bench:
 early: $(FLOW_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
-# Sign-off: the whole command on the routed design, then the project's own checks on it.
-# Each own check is tried, and the summary line counts them; make fails if the command or a check fails.
+# Sign-off: the whole command on each revision, then the project's own checks on it. The base revision is built
+# from the sources; the revision with both late changes is the ECO stages on the base's final database.
+# Each command and check is tried, and the summary line counts them; make fails if any fails.
 OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops gated-flops-fault \
-	idle-power idle-power-fault clock-report clock-report-fault
+	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault
+ECO_FINAL := build/eco/eco/flow/final
 
-signoff: $(FLOW_DIR)/final/dbf_final.gds
-	@status=0; \
-	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) || status=1; \
-	passed=0; failed=0; \
+# Own checks of one revision: $(1) label, $(2) final folder
+own_checks_of = CHECK_DEF=$(2)/dbf_final.def CHECK_NETLIST=$(2)/dbf_final.v NETLIST=$(2)/dbf_final.v \
+	CHECK_SPEF=$(2)/dbf_final.spef CHECK_SPEF_SLOW=$(2)/dbf_final_slow.spef CHECK_SPEF_FAST=$(2)/dbf_final_fast.spef \
+	CHECKS_DIR=build/checks/$(1) NETSIM_DIR=build/netsim/$(1) ROUTE_CHECK_DB=$(2)/dbf_final.odb \
+	ROUTE_CHECK_DIR=build/checks/$(1)/route
+
+.PHONY: signoff signoff-base signoff-eco_a signoff-eco own-checks-base own-checks-eco
+
+signoff:
+	@passed=0; failed=0; \
+	for step in signoff-base own-checks-base signoff-eco_a signoff-eco own-checks-eco; do \
+	  echo "signoff: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "signoff: make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-base: $(FLOW_DIR)/final/dbf_final.gds $(FLOW_DIR)/final/dbf_final.spef
+	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco_a signoff-eco: signoff-%: eco-source-%
+	$(MAKE) --no-print-directory eco VARIANT=$*
+	$(SIGNOFF) run signoff/dbf-eco.toml -D variant=$* -j $(SIGNOFF_THREADS) --out build/signoff/dbf-$*
+
+eco-source-%:
+	$(MAKE) --no-print-directory eco-source VARIANT=$*
+
+own-checks-base: $(FLOW_DIR)/final/dbf_final.gds $(FLOW_DIR)/final/dbf_final.spef
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_OF="$(call own_checks_of,base,$(FLOW_DIR)/final)"
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_OF="$(call own_checks_of,eco,$(ECO_FINAL))"
+
+own-checks:
+	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  echo "signoff: make $$check"; \
-	  if $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final/dbf_final.def; then passed=$$((passed + 1)); \
-	  else echo "signoff: make $$check failed"; failed=$$((failed + 1)); fi; \
+	  echo "own checks: make $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(OWN_CHECKS_OF); then passed=$$((passed + 1)); \
+	  else echo "own checks: make $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
-	test $$status -eq 0 -a $$failed -eq 0
+	test $$failed -eq 0
 
 # Everything CI runs; each step is tried, and the summary line counts them
 CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault
