@@ -370,7 +370,9 @@ layout as the ingress. Its samples are at columns ``4*out_x`` to
 every picture is sent exactly once, after all filtering that touches it. The
 order of blocks is free within these rules, and the picture tag tells
 pictures apart. A picture's last blocks can be sent after the first blocks of
-the next picture.
+the next picture. After ``rst_n`` and after a write of ``CTRL.CORES`` that
+takes effect, the first block sent belongs to pair (0, 0) of the first
+picture, the first pair of core 0.
 
 Register port
 -------------

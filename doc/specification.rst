@@ -325,13 +325,21 @@ The last pair of a row therefore starts only after the previous row is
 complete, whatever the two widths, so rows always complete in sequence order
 and the rows in progress stay consecutive (second review, case 1). When the
 leading core's row completes, the pointer steps to the next core. Among the
-pairs that may start, one is picked round-robin; the lag check, the pick and
-the counter update close in one cycle.
+pairs that may start, one is picked round-robin, searching from the core after
+the one picked last; the lag check, the pick and the counter update close in
+one cycle.
 
 After ``rst_n`` and after every CTRL write that changes CORES, all counters and
 the pointer clear, and the cores must start a new picture with core 0 at row
 0, column 0 (second review, case 3). CORES can only change while the block is
 idle.
+
+After ``rst_n`` and after such a restart only the leading core, core 0, can
+be ready, because every other core waits until its predecessor has fully
+filtered two pairs of its row. The first pair to start is therefore always
+core 0's pair (0, 0), whatever the round-robin position, and its blocks are
+the first to reach the egress. The position is kept through a reset and a
+restart, since it only matters when two cores are ready together.
 
 Clocks, resets and modes
 ------------------------
@@ -390,6 +398,16 @@ Each reset asserts asynchronously and is released by ``dbf_reset_sync`` in its
 own domain; each is also synchronized into the other domain, where it holds
 the handshake. ``test_mode`` bypasses the reset synchronizers and holds the
 SRAM enables off.
+
+A reset synchronizer releases its domain at the second rising clock edge
+after its input rises. After ``reg_rst_n`` the ``clk`` side of the handshake
+is therefore free within two ``clk`` cycles, more than a ``reg_clk`` cycle
+before the ``reg_clk`` side can pass a new request, so a request made in the
+first ``reg_clk`` cycle after the release is served normally. While
+``reg_rst_n`` is low the ``clk`` side is held too, and a write whose request
+has entered the ``clk`` synchronizer but has not yet been done when
+``reg_rst_n`` falls is dropped. The interface allows either outcome for a
+write that the reset interrupts.
 
 The register port passes a request as a level: ``reg_req`` is synchronized
 into ``clk``, the access is done once on its rising edge, and a done level is
@@ -451,7 +469,8 @@ than the global route assumes, because the macros' pins and the capture
 cells crowd them), with a tenth in reserve, which gives 64 um. The pair
 buffer's channel is sized the same way, on Metal3 and Metal5, for the 176
 nets that leave its east mouth (the read data, addresses and enables of all
-four banks), which gives 60 um.
+four banks) and 16 more for the hold cells and read-data buffers that repair
+puts there, which gives 68 um.
 
 The outline is computed from the synthesized netlist: the standard-cell area
 with the growth of the scan swap and 10% for later buffers, divided by the
@@ -459,9 +478,15 @@ planned 46% utilization of the core outside the macros, plus the macro area,
 on a 1.4:1 rectangle. For the frozen netlist (1,888,585 um2 of cells and
 281,087 um2 of scan growth, with 1,503,233 um2 of macros) that gives a core
 of 3,047.04 x 2,177.28 um and, with 10 um margins, a die of 3,067.20 x
-2,199.96 um. That is about 1.5 times the plan's 2,060 x 1,470 um in each
-direction, because the netlist is about four times the planned 32,000 cells.
-The routed design fills 46.6% of the core outside the macros. Utilization is measured by the floorplan check as
+2,199.96 um (6,747,776 um2, core aspect ratio 1.40). That is about 1.5 times
+the plan's 2,060 x 1,470 um in each direction. The plan's estimate of 32,000
+cells was corrected from the first synthesis (111,680 cells without buffers
+and ties at four filter lines, runs/synth-1.rst) to about 112,000, and the
+cell limit is twice that, 224,000. The line stores, the block store and the
+egress FIFO are flip-flops, which is what makes the netlist that large. The
+routed design fills 50.3% of the core outside the macros (runs/route-2.rst):
+the clock tree, hold cells and the buffers that keep data slews to 0.6 ns add
+about 20% to the synthesized area. Utilization is measured by the floorplan check as
 standard-cell area over the core area outside the macros; the band between
 the tiers and each channel are reported too and should stay under about
 60%.
@@ -480,7 +505,7 @@ Clock tree
 ----------
 
 The clock enters at the south edge below the pair buffer's corridor. A trunk
-of ``sg13g2_buf_16`` cells, one every 350 um at most, runs up the corridor,
+of ``sg13g2_buf_16`` cells, one every 700 um at most, runs up the corridor,
 crosses the pair buffer's channel, leaves the pair buffer at its north side
 and goes on to a branch point in the band: the mean place of the datapath's
 registers, kept at least 100 um from the tiers. The datapath's root gate
@@ -490,7 +515,11 @@ register port) toggle. From the branch point the tree builder makes one tree
 that balances the gated branches against the free-running leaves, with at
 most six sinks on a leaf buffer (the cells' fanout limit is 8, so every leaf
 can take two more flip-flops in a later change). The trunk cells are kept as
-placed: repair may neither size nor remove them.
+placed: repair may neither size nor remove them. The trunk and the tree's
+upper nets, those that reach no register or macro, are routed on Metal4 and
+Metal5. On Metal2 and Metal3 with a buffer every 350 um the trunk took
+0.975 ns to the branch point at the slow corner, mostly in the buffers' own
+delay; five buffers on the upper layers take 0.67 ns (runs/route-2.rst).
 
 The farthest sink lies about 3.7 mm of Manhattan wire from the clock pin.
 Insertion must stay under 3.0 ns and skew under 0.6 ns at every corner,
@@ -520,6 +549,25 @@ clocks. So the gating saves power when the datapath is idle, and none while
 it filters. The leaves that serve ``dbf_regs``, ``dbf_sched``
 and ``dbf_ingress`` are to carry at most six sinks, so that the late changes
 can add flip-flops without a new clock buffer.
+
+The datapath is idle when no slot holds a complete pair, no pair is started
+or being filtered, no pair-done or slot-release pulse is on its way, and the
+egress FIFO and its output register are empty. In that state the root gate
+and both capture gates are closed, and the SRAM enables are low: ``A_MEN``,
+``A_WEN`` and ``A_REN`` of every line-buffer macro, and ``B_MEN`` and
+``B_REN`` of the pair buffer. The pair buffer's write port is enabled only in
+a cycle that writes an ingress beat or a left-context word, and the ingress
+skid's gates open only for an arriving beat. With no beat arriving either
+(STATUS.IDLE = 1), only the free-running leaves toggle: ingress and
+scheduler control, the register block, the register port and the pair
+buffer's write clock. The idle-power target rests on this state.
+
+None of this shows at the ports. An idle datapath holds still, so its outputs
+are the same whether its clock runs or not, and an SRAM enable with neither
+a read nor a write changes nothing in the macro. The testbench sees only the
+ports and cannot check the idle state. The idle-power check on the layout
+(``make idle-power``) measures the standard-cell power that the state leaves,
+and its fault input bypasses the root gate. No check covers the SRAM enables.
 
 Late changes
 ------------

@@ -13,6 +13,7 @@ module dbf_tb;
   localparam int REG_TIMEOUT = 64;
   localparam real REG_HALF_PERIOD = 18.5185;
   localparam real REG_PHASE = 3.3;
+  localparam real CUT_OFFSETS [11] = '{12.0, 38.5, 43.0, 47.5, 52.0, 56.5, 61.0, 90.0, 125.0, 160.0, 230.0};
 
   localparam int CTRL = 0;
   localparam int STATUS = 1;
@@ -140,6 +141,7 @@ module dbf_tb;
   bit stall_held = 0;
   logic [127:0] held_data = '0;
   logic [26:0] held_position = '0;
+  bit sequence_start = 0;
 
   // reset and register port monitors
   bit reset_checks_on = 0;
@@ -463,6 +465,18 @@ module dbf_tb;
     return base + line * words_per_line(p, component) + word;
   endfunction
 
+  // After rst_n or a CORES change only core 0 can start, so its pair (0, 0) leads the egress.
+  function automatic void check_first_block(int p, int component);
+    int pair_words;
+    int pair_lines;
+    sequence_start = 0;
+    pair_words = component == 0 ? 4 : 2;
+    pair_lines = component == 0 ? 32 : 16;
+    if (p != 0 || int'(out_x) >= pair_words || int'(out_y) >= pair_lines)
+      report_error($sformatf("first egress block of a row sequence (tag %0d comp %s x %0d y %0d) is not from pair (0, 0) of the first picture",
+                             out_pic, component_name(component), out_x, out_y));
+  endfunction
+
   function automatic void check_block();
     int p;
     int component;
@@ -484,6 +498,8 @@ module dbf_tb;
                              out_pic, component_name(component), out_x, out_y));
       return;
     end
+    if (sequence_start)
+      check_first_block(p, component);
     for (int r = 0; r < 4; r++) begin
       int line;
       int index;
@@ -584,6 +600,7 @@ module dbf_tb;
 
   always @(negedge rst_n) begin
     enable_requested = 0;
+    sequence_start = 1;
     last_read_valid = 0;
   end
 
@@ -959,6 +976,7 @@ module dbf_tb;
     logic [31:0] value;
     bit early_ack;
     bit pixels_idle_at_reset;
+    string cut_outcomes;
     pixels_idle_at_reset = 0;
     load_case("regs");
     power_up();
@@ -1009,6 +1027,39 @@ module dbf_tb;
     reg_read(IRQ_ENABLE, value);
     if (value !== 32'h2 && value !== 32'h4)
       report_error($sformatf("IRQ_ENABLE read %08h after a write cut by reg_rst_n, expected 2 or 4", value));
+
+    // reg_rst_n at points across a write's handshake, each followed by a read in the first cycle
+    // The offsets run from before the request reaches clk to after reg_ack, mostly in steps shorter than a clk period.
+    cut_outcomes = "";
+    foreach (CUT_OFFSETS[k]) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit acked;
+      old_value = value;
+      new_value = old_value ^ 32'h6;
+      @(posedge reg_clk);
+      reg_req <= 1;
+      reg_we <= 1;
+      reg_addr <= 6'(IRQ_ENABLE);
+      reg_wdata <= new_value;
+      #(CUT_OFFSETS[k]);
+      acked = (acks_this_request != 0) && reg_req;
+      pixels_idle_at_reset = pixels_idle_at_reset || words_pending == 0;
+      reg_rst_n = 0;
+      reg_req = 0;
+      repeat (3) @(posedge reg_clk);
+      #(4.1 + 2.3 * k);
+      reg_rst_n = 1;
+      reg_read(IRQ_ENABLE, value);
+      if (acked && value !== new_value)
+        report_error($sformatf("IRQ_ENABLE read %08h after an acknowledged write of %08h cut by reg_rst_n %0.1f ns after reg_req",
+                               value, new_value, CUT_OFFSETS[k]));
+      else if (value !== old_value && value !== new_value)
+        report_error($sformatf("IRQ_ENABLE read %08h after a write of %08h cut by reg_rst_n %0.1f ns after reg_req, expected %08h or %08h",
+                               value, new_value, CUT_OFFSETS[k], old_value, new_value));
+      cut_outcomes = {cut_outcomes, value === new_value ? " done" : " dropped"};
+    end
+    $display("writes cut by reg_rst_n:%s", cut_outcomes);
 
     // registers kept
     reg_expect(CTRL, '1, 32'((case_cores - 1) << 1) | 32'h1, "CTRL after reg_rst_n");
@@ -1204,6 +1255,7 @@ module dbf_tb;
 
     load_case("change_b");
     reg_write(CTRL, 32'((case_cores - 1) << 1) | 32'h1);
+    sequence_start = 1;
     reg_expect(CTRL, '1, 32'((case_cores - 1) << 1) | 32'h1, "CTRL after changing CORES while idle");
     start_traffic();
     wait_case_done();
