@@ -34,42 +34,4 @@ check_overflow = @overflow=$$(grep "^Total " $(FLOW_DIR)/logs/$(1).out | tail -1
 run_stage_checks = FLOW_STAGE=$(1) $(LAYPNR) -threads $(TOOL_THREADS) --no-guess -exit -log $(FLOW_DIR)/logs/$(1)_checks.log \
 	tools/stage_checks.tcl > $(FLOW_DIR)/logs/$(1)_checks.out 2>&1 || { grep "FAIL\|ERROR\|Error" $(FLOW_DIR)/logs/$(1)_checks.out; exit 1; }
 
-# Equivalence of a netlist with the RTL: $(1) real folder, $(2) stage or synth, $(3) RTL files.
-# The checker refuses links and inputs in its working folder, so the inputs go one folder below.
-# Job: scan_en held at 0, both clocks and resets named, clock gates read as enables as the hints ask, and no
-# guard on pulses, which two clocks would trip. Where the reference holds x, golden_x becomes dont_care.
-define run_equivalence
-	rm -rf $(1) && mkdir -p $(1)/inputs
-	cp -r $(SYNTH_DIR)/hints $(1)/inputs/hints
-	$(GATESYN) ref --top dbf $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --remove-port scan_out --threads $(TOOL_THREADS) \
-		--findings $(1)/inputs/findings.txt -o $(1)/inputs/ref.v $(3) > $(1)/reference.log 2>&1
-	PROOF_STAGE=$(2) PROOF_NETLIST=$(1)/inputs/net.v $(LAYPNR) -exit -log $(1)/netlist.log tools/eq_netlist.tcl > /dev/null 2>&1
-	@printf '%s\n' "$$eqcheck_job" > $(1)/job.yaml
-	@if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(1)/inputs/findings.txt; then \
-		sed -i 's/^golden_x: free/golden_x: dont_care/' $(1)/job.yaml; fi
-	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -8 eqcheck.log; exit 1; }
-	@tail -3 $(1)/eqcheck.log
-endef
-
-comma := ,
-define eqcheck_job
-input_paths:
-  - ['inputs/ref.v', 'inputs/ref.v.boxes']
-  - ['inputs/net.v', 'inputs/ref.v.boxes']
-verilog_design1_top: 'dbf'
-verilog_design2_top: 'dbf'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk', 'reg_clk']
-reset: {rst_n: 0, reg_rst_n: 0}
-reset_cycles: 4
-constants: {scan_en: 0}
-control_rule: off
-clock_gates: as_enables
-hints: ['inputs/hints']
-threads: $(TOOL_THREADS)
-budget_wall_s: 3600
-endef
-export eqcheck_job
+include tools/equivalence.mk
