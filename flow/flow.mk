@@ -178,8 +178,50 @@ check-floorplan-fault: $(FLOW_DIR)/6_detail_place.def
 # Equivalence of a stage's netlist, or of synthesis's (PROOF_STAGE=synth), with the RTL
 PROOF_STAGE ?= 6_detail_place
 PROOF_DIR = $(realpath build)/equivalence/$(PROOF_STAGE)
-PROOF_INPUT = $(if $(filter synth,$(PROOF_STAGE)),$(SYNTH_DIR)/dbf_synth.v,$(FLOW_DIR)/$(PROOF_STAGE).odb)
+proof_input = $(if $(filter synth,$(1)),$(SYNTH_DIR)/dbf_synth.v,$(FLOW_DIR)/$(1).odb)
+PROOF_INPUT = $(call proof_input,$(PROOF_STAGE))
 
 equivalence: $(PROOF_INPUT) $(SYNTH_DIR)/dbf_synth.v
 	@mkdir -p build/equivalence
 	$(call run_equivalence,$(PROOF_DIR),$(PROOF_STAGE),$(RTL_FILES))
+
+# A stage's netlist against an earlier stage's (PROOF_GOLDEN), with the registers paired by name
+PROOF_GOLDEN ?= synth
+
+equivalence-pair: $(PROOF_INPUT) $(call proof_input,$(PROOF_GOLDEN))
+	@mkdir -p build/equivalence
+	$(call run_pair_equivalence,$(realpath build)/equivalence/pairs/$(PROOF_STAGE),$(PROOF_GOLDEN),$(PROOF_STAGE))
+
+# The chain that covers the final netlist: synthesis against the RTL, then each stage against the one before.
+# Every link is tried, and the summary line counts them.
+# The links' own make calls leave the stages as this call found them.
+PROOF_CHAIN := synth 6_detail_place 10_detail_route final/dbf_final
+PROOF_CHAIN_INPUTS := $(foreach stage,$(PROOF_CHAIN),$(call proof_input,$(stage)))
+
+equivalence-chain: $(PROOF_CHAIN_INPUTS)
+	@passed=0; failed=0; golden=; \
+	for stage in $(PROOF_CHAIN); do \
+	  if [ -z "$$golden" ]; then link="equivalence PROOF_STAGE=$$stage"; \
+	  else link="equivalence-pair PROOF_GOLDEN=$$golden PROOF_STAGE=$$stage"; fi; \
+	  echo "equivalence chain: make $$link"; \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$(PROOF_CHAIN_INPUTS)) $$link; then passed=$$((passed + 1)); \
+	  else echo "equivalence chain: make $$link failed"; failed=$$((failed + 1)); fi; \
+	  golden=$$stage; \
+	done; \
+	echo "equivalence chain: $$passed of $$((passed + failed)) links proved"; \
+	test $$failed -eq 0
+
+# Both kinds of proof must find a planted fault: the register port's acknowledge rises at the first clock
+# edge after reset. A fault that shows only after a pair has passed the block ran the RTL proof's search
+# out of time instead.
+PROOF_FAULT_FLOP := u_regport.reg_ack$$_DFFE_PP0P_
+PROOF_FAULT_DIR = $(realpath build)/equivalence/fault
+
+equivalence-fault: $(SYNTH_DIR)/dbf_synth.v $(FLOW_DIR)/10_detail_route.odb $(FINAL_DIR)/dbf_final.odb
+	@mkdir -p build/equivalence
+	$(call eq_prepare_rtl,$(PROOF_FAULT_DIR)/synth,synth,$(RTL_FILES),$(PROOF_FAULT_FLOP))
+	$(call eq_run_fault,$(PROOF_FAULT_DIR)/synth,RTL against synth with a planted fault)
+	$(call eq_prepare_pair,$(PROOF_FAULT_DIR)/final,10_detail_route,final/dbf_final,$(PROOF_FAULT_FLOP))
+	$(call eq_run_fault,$(PROOF_FAULT_DIR)/final,final/dbf_final against 10_detail_route with a planted fault)
+
+.PHONY: equivalence-pair equivalence-chain equivalence-fault
