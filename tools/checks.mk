@@ -4,12 +4,14 @@
 #     CHECK_NETLIST=build/checks/netlist/6_detail_place.v
 
 CHECKS_DIR ?= build/checks
-CHECK_DEF ?= build/flow/final/dbf_final.def
-CHECK_NETLIST ?= build/flow/final/dbf_final.v
-CHECK_SPEF ?= build/flow/final/dbf_final.spef
-CHECK_SPEF_TYPICAL ?=
-CHECK_SPEF_FAST ?=
-CHECK_THREADS ?= 3
+# flow/flow.mk gives CHECK_DEF the placed design for the floorplan check, so these checks take the final layout
+# unless CHECK_DEF is set on the command line or in the environment.
+CHECK_LAYOUT := $(if $(filter command line environment%,$(origin CHECK_DEF)),$(CHECK_DEF),$(FLOW_DIR)/final/dbf_final.def)
+CHECK_NETLIST ?= $(FLOW_DIR)/final/dbf_final.v
+CHECK_SPEF ?= $(FLOW_DIR)/final/dbf_final.spef
+CHECK_SPEF_SLOW ?= $(FLOW_DIR)/final/dbf_final_slow.spef
+CHECK_SPEF_FAST ?= $(FLOW_DIR)/final/dbf_final_fast.spef
+CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -no_splash -threads $(CHECK_THREADS) -exit
 VERILATOR ?= verilator
 SIMULATION_TIMEOUT ?= 3600
@@ -17,9 +19,9 @@ SIMULATION_TIMEOUT ?= 3600
 .PHONY: gated-flops gated-flops-fault idle-power idle-power-fault clock-report clock-report-fault
 
 # Netlist of a flow stage, for pointing the checks at a stage before the final one
-$(CHECKS_DIR)/netlist/%.v: $(FLOW_DIR)/%.def scripts/def_netlist.tcl
+$(CHECKS_DIR)/netlist/%.v: FORCE
 	@mkdir -p $(dir $@)
-	NETLIST_DEF=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/def_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	NETLIST_DEF=$(FLOW_DIR)/$*.def NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/def_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # A check's run: $(1) name, $(2) log, then the environment and script
 define run_check
@@ -27,6 +29,16 @@ define run_check
 	@status=0; $(3) > $(2) 2>&1 || status=$$?; \
 	grep "^$(1) " $(2) || tail -5 $(2); \
 	grep -q "^$(1) PASS" $(2) && test $$status -eq 0
+endef
+
+# Stamp that changes only with the content of the files $(2) and the options $(3), kept in $(1)
+# Layout files are hashed here but never made prerequisites, so that no check can start the flow's stages.
+define checks_stamp
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.files
+	@{ cat $$@.files; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 # Its fault twin passes only on the check's own FAIL line that matches $(4)
@@ -41,26 +53,34 @@ endef
 gated-flops:
 	$(call run_check,gated-flops,$(CHECKS_DIR)/gated-flops.log,GATED_INPUT=$(CHECK_NETLIST) $(CHECK_OPENROAD) scripts/gated_flops.tcl)
 
-# Fault inputs are made afresh on every run, so that they follow whichever layout the checks are pointed at.
-$(CHECKS_DIR)/fault/bypass.v: $(CHECK_NETLIST) scripts/bypass_root_gate.tcl FORCE
-	@mkdir -p $(dir $@)
-	FAULT_IN=$< FAULT_OUT=$@ $(CHECK_OPENROAD) scripts/bypass_root_gate.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+# Fault inputs follow whichever layout the checks are pointed at.
+# The layout with the root gate bypassed serves the gating check and, with its netlist, the power check.
+$(eval $(call checks_stamp,$(CHECKS_DIR)/fault/bypass.stamp,$(CHECK_LAYOUT) scripts/bypass_root_gate.tcl))
+$(CHECKS_DIR)/fault/bypass.def: $(CHECKS_DIR)/fault/bypass.stamp
+	FAULT_IN=$(CHECK_LAYOUT) FAULT_OUT=$@ $(CHECK_OPENROAD) scripts/bypass_root_gate.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-gated-flops-fault: $(CHECKS_DIR)/fault/bypass.v
+$(CHECKS_DIR)/fault/bypass.v: $(CHECKS_DIR)/fault/bypass.def scripts/def_netlist.tcl
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/def_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+gated-flops-fault: $(CHECKS_DIR)/fault/bypass.def
 	$(call run_fault,gated-flops,$(CHECKS_DIR)/fault/gated-flops.log,GATED_INPUT=$< $(CHECK_OPENROAD) scripts/gated_flops.tcl,limit 90%)
 
-# Clock insertion and skew
+# Clock insertion and skew: $(1) layout, $(2) slow, typical and fast parasitics (empty: estimated), $(3) folder of
+# the corners' logs. Each corner is timed in a session of its own.
+clock_check = CHECK_DEF=$(1) CHECK_SPEF_SLOW=$(word 1,$(2)) CHECK_SPEF_TYPICAL=$(word 2,$(2)) \
+	CHECK_SPEF_FAST=$(word 3,$(2)) CLOCK_LOG_DIR=$(3) CLOCK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/clock_report.tcl
+
 clock-report:
-	$(call run_check,clock-report,$(CHECKS_DIR)/clock-report.log,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SLOW=$(CHECK_SPEF) \
-		CHECK_SPEF_TYPICAL=$(CHECK_SPEF_TYPICAL) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) $(CHECK_OPENROAD) scripts/clock_report.tcl)
+	$(call run_check,clock-report,$(CHECKS_DIR)/clock-report.log,$(call clock_check,$(CHECK_LAYOUT),$(CHECK_SPEF_SLOW) \
+		$(CHECK_SPEF) $(CHECK_SPEF_FAST),$(CHECKS_DIR)/clock-report))
 
-$(CHECKS_DIR)/fault/no_tree.def: $(CHECK_DEF) scripts/bypass_clock_tree.tcl FORCE
-	@mkdir -p $(dir $@)
-	FAULT_IN=$< FAULT_OUT=$@ $(CHECK_OPENROAD) scripts/bypass_clock_tree.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+$(eval $(call checks_stamp,$(CHECKS_DIR)/fault/no_tree.stamp,$(CHECK_LAYOUT) scripts/bypass_clock_tree.tcl))
+$(CHECKS_DIR)/fault/no_tree.def: $(CHECKS_DIR)/fault/no_tree.stamp
+	FAULT_IN=$(CHECK_LAYOUT) FAULT_OUT=$@ $(CHECK_OPENROAD) scripts/bypass_clock_tree.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
+# The extraction no longer matches the layout without its tree, so its wires are estimated at every corner.
 clock-report-fault: $(CHECKS_DIR)/fault/no_tree.def
-	$(call run_fault,clock-report,$(CHECKS_DIR)/fault/clock-report.log,CHECK_DEF=$< CHECK_SPEF_SLOW= \
-		$(CHECK_OPENROAD) scripts/clock_report.tcl,no clock tree on clk.*clk insertion)
+	$(call run_fault,clock-report,$(CHECKS_DIR)/fault/clock-report.log,$(call clock_check,$<,,$(CHECKS_DIR)/fault/clock-report),no clock tree on clk.*clk insertion)
 
 # Gate-level activity: cell models from the typical Liberty, one build for the bench's workload and one for
 # the idle harness. A build is redone only when its netlist, models, benches or options change.
@@ -73,7 +93,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 # Power is read from the pins of every cell, and most cells have names that begin with an underscore, which
 # are traced only with --trace-underscore. The power reader stops at a vector of 64 bits or more whose top bit
 # is set, so such vectors (SRAM data, wide ports) stay out of the trace; every cell pin is a single bit.
-VERILATOR_OPTIONS = --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique --trace --trace-underscore \
+VERILATOR_OPTIONS = --binary --timing --x-initial unique --x-assign unique --trace --trace-underscore \
 	--trace-max-width 63 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 SIMULATION_OPTIONS = +verilator+rand+reset+2
 
@@ -86,14 +106,11 @@ $(POWER_DIR)/cells.v: $(POWER_LIBERTY) scripts/statetable_cells.py
 
 # Simulation build: $(1) name, $(2) top module, $(3) bench files, $(4) netlist
 define simulation_build
-$(POWER_DIR)/$(1).stamp: $(4) $(3) $(POWER_DIR)/cells.v FORCE
-	@mkdir -p $(POWER_DIR)
-	@{ sha256sum $(4) $(3) $(POWER_DIR)/cells.v; echo '$(VERILATOR_OPTIONS)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(call checks_stamp,$(POWER_DIR)/$(1).stamp,$(4) $(3) $(POWER_DIR)/cells.v,$(VERILATOR_OPTIONS))
 
 $(POWER_DIR)/$(1)/sim: $(POWER_DIR)/$(1).stamp
 	rm -rf $(POWER_DIR)/$(1)
-	$(VERILATOR) $(VERILATOR_OPTIONS) --top-module $(2) --Mdir $(POWER_DIR)/$(1) -o sim \
+	$(VERILATOR) $(VERILATOR_OPTIONS) -j $(CHECK_THREADS) --top-module $(2) --Mdir $(POWER_DIR)/$(1) -o sim \
 		$(3) $(4) $(POWER_DIR)/cells.v $(SRAM_MODELS) > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
 endef
 
@@ -102,13 +119,14 @@ FORCE:
 $(eval $(call simulation_build,full,dbf_power_window,tb/dbf_tb.sv tb/dbf_power_window.sv,$(CHECK_NETLIST)))
 $(eval $(call simulation_build,idle,dbf_power_tb,tb/dbf_power_tb.sv,$(CHECK_NETLIST)))
 $(eval $(call simulation_build,fault_idle,dbf_power_tb,tb/dbf_power_tb.sv,$(CHECKS_DIR)/fault/bypass.v))
+$(POWER_DIR)/fault_idle.stamp: $(CHECKS_DIR)/fault/bypass.v
 
 # Full load: the bench's workload run must pass on the netlist; the window opens 2,000 cycles after its first
 # beat, with all four cores sending, and lasts 2,000 cycles (about 26 pairs).
 $(POWER_DIR)/full.vcd: $(POWER_DIR)/full/sim
 	timeout $(SIMULATION_TIMEOUT) $< +test=workload $(SIMULATION_OPTIONS) > $(POWER_DIR)/full_bench.log 2>&1 || true
 	@grep -q "^BENCH PASS" $(POWER_DIR)/full_bench.log || { tail -5 $(POWER_DIR)/full_bench.log; exit 1; }
-	timeout $(SIMULATION_TIMEOUT) $< +test=workload +vcd=$@.new +window=load +delay_cycles=2000 +window_cycles=2000 \
+	timeout $(SIMULATION_TIMEOUT) $< +test=workload +vcd=$@.new +delay_cycles=2000 +window_cycles=2000 \
 		$(SIMULATION_OPTIONS) > $(POWER_DIR)/full_window.log 2>&1 || true
 	@grep -q "^POWER HARNESS PASS" $(POWER_DIR)/full_window.log || { tail -5 $(POWER_DIR)/full_window.log; exit 1; }
 	mv $@.new $@
@@ -120,13 +138,14 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%/sim
 	@grep -q "^POWER HARNESS PASS" $(POWER_DIR)/$*_window.log || { tail -5 $(POWER_DIR)/$*_window.log; exit 1; }
 	mv $@.new $@
 
-POWER_SPEF ?= $(CHECK_SPEF)
-power_check = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(POWER_SPEF) POWER_FULL_VCD=$(POWER_DIR)/full.vcd \
-	POWER_FULL_SCOPE=dbf_power_window/bench/dut POWER_IDLE_VCD=$(1) POWER_IDLE_SCOPE=dbf_power_tb/dut $(CHECK_OPENROAD) scripts/power.tcl
+# Power check: $(1) layout, $(2) parasitics, $(3) idle activity
+power_check = CHECK_DEF=$(1) CHECK_SPEF=$(2) POWER_FULL_VCD=$(POWER_DIR)/full.vcd POWER_FULL_SCOPE=dbf_power_window/bench/dut \
+	POWER_IDLE_VCD=$(3) POWER_IDLE_SCOPE=dbf_power_tb/dut $(CHECK_OPENROAD) scripts/power.tcl
 
 idle-power: $(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd
-	$(call run_check,idle-power,$(CHECKS_DIR)/idle-power.log,$(call power_check,$(POWER_DIR)/idle.vcd))
+	$(call run_check,idle-power,$(CHECKS_DIR)/idle-power.log,$(call power_check,$(CHECK_LAYOUT),$(CHECK_SPEF),$(POWER_DIR)/idle.vcd))
 
-# The fault's idle activity comes from the netlist with the root gate bypassed, simulated by the same harness.
-idle-power-fault: $(POWER_DIR)/full.vcd $(POWER_DIR)/fault_idle.vcd
-	$(call run_fault,idle-power,$(CHECKS_DIR)/fault/idle-power.log,$(call power_check,$(POWER_DIR)/fault_idle.vcd),of full load)
+# The fault is the layout with the root gate bypassed and its netlist's idle activity from the same harness.
+# Its wires no longer match the extraction, so its parasitics are estimated from placement.
+idle-power-fault: $(POWER_DIR)/full.vcd $(POWER_DIR)/fault_idle.vcd $(CHECKS_DIR)/fault/bypass.def
+	$(call run_fault,idle-power,$(CHECKS_DIR)/fault/idle-power.log,$(call power_check,$(CHECKS_DIR)/fault/bypass.def,,$(POWER_DIR)/fault_idle.vcd),of full load)
