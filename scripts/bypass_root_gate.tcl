@@ -1,20 +1,11 @@
 # Deliberate fault for the gating and power checks: the datapath's root clock gate bypassed
-# Every load of the gate's output is moved to its clock input. Reads FAULT_IN (Verilog or DEF), writes
-# FAULT_OUT (Verilog).
+# Every load of the gate's output is moved to its clock input. Reads FAULT_IN, writes FAULT_OUT (both DEF).
 
 source flow/settings.tcl
 foreach file $lef_files {
     read_lef $file
 }
-if {[file extension $::env(FAULT_IN)] eq ".def"} {
-    read_def $::env(FAULT_IN)
-} else {
-    foreach file $slow_liberty {
-        read_liberty $file
-    }
-    read_verilog $::env(FAULT_IN)
-    link_design dbf
-}
+read_def $::env(FAULT_IN)
 
 set block [ord::get_db_block]
 set gate ""
@@ -37,4 +28,4 @@ foreach iterm [$gated_net getITerms] {
     incr moved
 }
 puts "bypass_root_gate: $moved loads of [$gate getName] moved to [$clock_net getName]"
-write_verilog $::env(FAULT_OUT)
+write_def $::env(FAULT_OUT)

@@ -1,9 +1,10 @@
 # Share of flip-flops whose clock passes a clock gate
-# Holds the specification's limit of at least 90% of the flip-flops behind clock gates (targets of the
-# requirements). Reads GATED_INPUT, a Verilog netlist with the top dbf or a DEF; GATED_LIMIT overrides the limit.
+# Holds the specification's limit of at least 90% of the flip-flops behind clock gates.
 
 source flow/settings.tcl
 source scripts/corner_libraries.tcl
+
+# Limit, and the netlist (top dbf) or DEF
 set limit [expr {[info exists ::env(GATED_LIMIT)] ? $::env(GATED_LIMIT) : 0.90}]
 set root_gate_pattern {u_datapath_gate[./]u_cell}
 
@@ -104,8 +105,16 @@ foreach inst [$block getInsts] {
 }
 set root_enable [expr {$root eq "" ? "" : [enable_source $root]}]
 set gate_kind {}
+set tied_on {}
 foreach gate $gates {
     set name [$gate getName]
+
+    # A gate whose enable is tied high gates nothing.
+    set source [enable_source $gate]
+    set driver [expr {[string match "cell *" $source] ? [$block findInst [string range $source 5 end]] : "NULL"}]
+    if {$driver ne "NULL" && [string match sg13g2_tiehi* [[$driver getMaster] getName]]} {
+        dict set tied_on $gate 1
+    }
     if {$gate eq $root} {
         dict set gate_kind $gate root
     } elseif {[string match "*u_datapath_gate*" $name] || [enable_source $gate] eq $root_enable} {
@@ -153,6 +162,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [clock_source $net] kind name path
+    set path [lmap gate $path { expr {[dict exists $tied_on $gate] ? [continue] : $gate} }]
     if {$kind ne "port"} {
         lappend unresolved "[$inst getName] (clock from $kind $name)"
     }
@@ -198,6 +208,7 @@ puts [format "gated-flops  info behind the root gate at any depth %d, behind a g
     $behind_root $behind_leaf [expr {$total ? 100.0 * $behind_leaf / $total : 0}]]
 set units_text [lmap {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated_by_unit] { list $unit $count }]
 puts "gated-flops  info ungated by clock port: $ungated_by_port; by unit: [join [lrange $units_text 0 7] {, }]"
+puts "gated-flops  info [dict size $tied_on] gates with their enable tied high, counted as no gate"
 puts "gated-flops  info $latches latches left out (lockup latch), SRAM clock pins: [llength [lsearch -all $macro_pins gated]] gated, [llength [lsearch -all $macro_pins free]] free"
 
 # Result

@@ -1,11 +1,13 @@
 # Idle standard-cell power against full load, from gate-level activity
 # Holds the specification's limit: idle standard-cell power (cores idle over 1,000 cycles) at most 15% of full
-# load. The SRAM macros are left out of both figures. Inputs: CHECK_DEF, CHECK_SPEF (empty: placement
-# estimate), POWER_FULL_VCD and POWER_IDLE_VCD with their scopes, POWER_LIMIT.
+# load. The SRAM macros are left out of both figures.
 
 source flow/settings.tcl
 source scripts/corner_libraries.tcl
+
+# Layout, parasitics (none: estimated from placement) and the activity of both states
 set limit [expr {[info exists ::env(POWER_LIMIT)] ? $::env(POWER_LIMIT) : 0.15}]
+# Power is budgeted at the nominal supply and temperature.
 set corner typical
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set states [list full $::env(POWER_FULL_VCD) $::env(POWER_FULL_SCOPE) idle $::env(POWER_IDLE_VCD) $::env(POWER_IDLE_SCOPE)]
@@ -16,24 +18,29 @@ foreach {state vcd scope} $states {
 package require json
 
 # Design at the typical corner
-foreach file $lef_files {
-    read_lef $file
-}
-foreach file [dict get $corner_liberty $corner] {
-    read_liberty $file
-}
-read_def $::env(CHECK_DEF)
-read_sdc constraints/func.sdc
+read_layout $corner $::env(CHECK_DEF)
+set parasitics [read_parasitics idle-power $spef]
 
-if {$spef ne ""} {
-    require_file idle-power $spef
-    read_spef $spef
-    set parasitics "extracted parasitics [file tail $spef]"
-} else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "parasitics estimated from placement"
+# Clock pins must switch within the clock's period
+# The power engine allows a pin no more transitions than its transition time permits. Without a clock tree a
+# gated clock net has transitions of a hundred nanoseconds, so the flip-flops' clock power would be cut to a
+# small share and both figures would be wrong.
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+set slowest 0.0
+set slowest_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slowest} {
+        set slowest $slew
+        set slowest_pin [get_full_name $pin]
+    }
 }
+if {$slowest > $half_period} {
+    puts [format "idle-power FAIL cannot run: transition of %.1f ns at %s, over half the clock period (no clock tree?), so clock activity would be capped" \
+        $slowest $slowest_pin]
+    exit 1
+}
+puts [format "idle-power   info slowest clock pin transition %.3f ns (%s)" $slowest $slowest_pin]
 
 # Every state's activity must cover the design, or its figure means nothing.
 set pin_count [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]
@@ -46,6 +53,16 @@ foreach {state vcd scope} $states {
         puts "idle-power FAIL cannot run: no activity read from $vcd under $scope"
         exit 1
     }
+    # The trace must hold the clock at its period, seen at the first load of the clock port.
+    set root_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] 0]
+    lassign [get_property $root_pin activity] density duty origin
+    set expected [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
+    if {$origin ne "vcd" || abs($density / $expected - 1.0) > 0.01} {
+        puts [format "idle-power FAIL cannot run: %s activity of %s is %.4g per second from %s, not %.4g" \
+            $state [get_full_name $root_pin] $density $origin $expected]
+        exit 1
+    }
+
     set coverage [expr {double($annotated) / $pin_count}]
     if {$coverage < 0.95} {
         puts [format "idle-power FAIL cannot run: %s activity covers %.1f%% of %d pins and ports (scope %s)" \

@@ -1,4 +1,4 @@
-// The bench's workload run with a trace of its dut over a window, for power
+// The bench's workload run with a trace of its dut over a window of full load, for power
 module dbf_power_window;
   timeunit 1ns;
   timeprecision 1ps;
@@ -6,35 +6,28 @@ module dbf_power_window;
   dbf_tb bench ();
 
   string vcd_file = "";
-  string window = "load";
   int delay_cycles = 2000;
   int window_cycles = 2000;
 
-  // The window opens delay_cycles after the first beat (load) or after the last egress block (after).
+  // The window opens delay_cycles after the first beat, once all four cores are sending.
   initial begin
     longint start;
     if ($value$plusargs("vcd=%s", vcd_file)) begin
-      void'($value$plusargs("window=%s", window));
       void'($value$plusargs("delay_cycles=%d", delay_cycles));
       void'($value$plusargs("window_cycles=%d", window_cycles));
-      if (window == "load") begin
-        wait (bench.first_in_cycle >= 0);
-        start = bench.first_in_cycle + longint'(delay_cycles);
-      end else begin
-        wait (bench.case_loaded && bench.words_pending == 0 && bench.last_out_cycle >= 0);
-        start = bench.last_out_cycle + longint'(delay_cycles);
-      end
+      wait (bench.first_in_cycle >= 0);
+      start = bench.first_in_cycle + longint'(delay_cycles);
       wait (bench.cycle == start);
       @(posedge bench.clk);
       $dumpfile(vcd_file);
       $dumpvars(0, bench.dut);
-      $display("%s window: from %0.3f ns, cycle %0d", window, $realtime, bench.cycle);
+      $display("load window: from %0.3f ns, cycle %0d", $realtime, bench.cycle);
       repeat (window_cycles) @(posedge bench.clk);
-      $display("%s window: to %0.3f ns, %0d cycles, %0d blocks checked, %0d errors", window, $realtime, window_cycles,
+      $display("load window: to %0.3f ns, %0d cycles, %0d blocks checked, %0d errors", $realtime, window_cycles,
                bench.blocks_checked, bench.error_count);
       $dumpflush;
-      if (window == "load" && (bench.traffic_on == 0 || bench.words_pending == 0))
-        $display("POWER HARNESS FAIL: the workload ended inside the load window");
+      if (bench.traffic_on == 0 || bench.words_pending == 0)
+        $display("POWER HARNESS FAIL: the workload ended inside the window");
       else if (bench.error_count != 0)
         $display("POWER HARNESS FAIL: the bench reported errors");
       else
