@@ -2,9 +2,9 @@
 """Picture of a routed DEF: macros, standard cells coloured by unit, and the power straps faint."""
 import re
 import sys
-import zlib
-import struct
 import numpy
+
+from congestion_map import write_png
 
 def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
 width = 640
@@ -88,17 +88,5 @@ for x, y, w, h in macros:
     rows, columns = pixels(x, y, w, h)
     image[rows, columns] = macro_fill
 
-# PNG
-raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(png_path, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(png_path, width, height, image)
 print(f"{png_path}: {width} x {height}, {len(macros)} macros")
