@@ -72,10 +72,11 @@ meet with 1.8 ns or more.
 Routability
 -----------
 
-.. code-block:: text
-
-   [INFO GRT-9010] 10611 gcell edges exceed the adjusted capacity by 15002 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (878.4, 201.6) (907.2, 230.4) um: 135% of what detailed routing can fill; 0.7% of the die is above 100%.
+The global route's estimate had 10,611 gcell edges over their adjusted
+capacity by 15,002 tracks in all, each with free tracks left, and its
+tightest area at (878.4, 201.6) to (907.2, 230.4) um at 135% of what
+detailed routing can fill, with 0.7% of the die above 100% (log lines in
+``tools/logs.rst``, place-1).
 
 .. image:: dbf_placed_congestion.png
    :width: 480

@@ -22,11 +22,9 @@ last.
 
 Built from the trunk's end as one clock, the tree balances the gated
 branches with the rest. The registers then lay between 2.68 and 2.91 ns at
-the slow corner on placement estimates, and the tree builder reported
-
-.. code-block:: text
-
-   [CTS-0901]  Latency 2483.8 - 2728.1 ps, skew 244.3 ps, largest slew at a register 85.9 ps
+the slow corner on placement estimates, and the tree builder reported a
+latency of 2,483.8 to 2,728.1 ps, a skew of 244.3 ps and a largest slew at a
+register of 85.9 ps (log line in ``tools/logs.rst``, route-1).
 
 Moving each SRAM clock pin one level up the tree, to clock the SRAMs early,
 made them later: the net above a leaf is wide, and its wire to the macro's

@@ -3,12 +3,10 @@ synth-2: where synthesis puts clock gates
 
 Commit 09fb070, four syntheses in scratch folders with one setting changed
 each, to find why synthesis infers almost no clock gates. Its note was the
-same in all four:
-
-.. code-block:: text
-
-   [SEQ-011] module dbf: 52 clock gates for 256 bits, of which 256 keep a multiplexer;
-             no gate for 43 bits in small sets and 1024 with a late or untimed enable
+same in all four: 52 clock gates for 256 bits in module ``dbf``, all 256 of
+which keep a multiplexer, and no gate for 43 bits in small sets and 1,024
+bits with a late or untimed enable (log lines in ``tools/logs.rst``,
+synth-2).
 
 .. list-table::
    :header-rows: 1

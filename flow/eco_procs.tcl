@@ -1,0 +1,419 @@
+# Helpers of the late-change stage
+
+# Cells of the database by name: master and place
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# Added, removed, resized and moved cells between two snapshots
+proc cell_changes {before after} {
+    set changes [dict create added {} removed {} resized {} moved {}]
+    dict for {name entry} $after {
+        if {![dict exists $before $name]} {
+            dict lappend changes added $name
+            continue
+        }
+        lassign [dict get $before $name] master x y
+        lassign $entry new_master new_x new_y
+        if {$master ne $new_master} {
+            dict lappend changes resized $name
+        }
+        if {$x != $new_x || $y != $new_y} {
+            dict lappend changes moved $name
+        }
+    }
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "cell $name not found"
+    }
+    return $inst
+}
+
+proc distance {first second} {
+    lassign [inst_center $first] x1 y1
+    lassign [inst_center $second] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Clock leaves
+proc clock_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    return $sinks
+}
+
+proc leaf_units {net} {
+    set units {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend units [lindex [split [[$iterm getInst] getName] .] 0]
+        }
+    }
+    return [lsort -unique $units]
+}
+
+proc is_clock_leaf {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+        return 0
+    }
+    return [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]
+}
+
+# The gate or port behind a chain of clock buffers
+proc clock_origin {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match "*dbBTerm*" $driver]} {
+            return [$driver getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [net_of $inst A]
+    }
+}
+
+# Sinks of every clock net that reaches a flop
+proc clock_sink_counts {} {
+    set counts {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                dict set counts [$net getName] [clock_sinks $net]
+                break
+            }
+        }
+    }
+    return $counts
+}
+
+# A leaf may take a new flop if it serves the units named and stays within the limit, or if the change took off
+# it at least as many flops as it gives it, as when a register is renamed.
+proc leaf_takes {net units limit start_sinks {adding 0}} {
+    if {![is_clock_leaf $net]} {
+        return 0
+    }
+    set sinks [expr {[clock_sinks $net] + $adding}]
+    if {$sinks <= $limit} {
+        foreach unit [leaf_units $net] {
+            if {$unit in $units} {
+                return 1
+            }
+        }
+    }
+    set name [$net getName]
+    return [expr {[dict exists $start_sinks $name] && $sinks <= [dict get $start_sinks $name]}]
+}
+
+# A new flop stays on the leaf that the netlist step gave it if that leaf takes it, or else joins the nearest
+# leaf of the same origin that does.
+proc join_clock_leaf {flop units limit start_sinks} {
+    set net [net_of $flop CLK]
+    if {[leaf_takes $net $units $limit $start_sinks]} {
+        return $net
+    }
+    set origin [clock_origin $net]
+    set best NULL
+    set best_distance -1
+    foreach name [dict keys $start_sinks] {
+        set candidate [[ord::get_db_block] findNet $name]
+        if {$candidate eq "NULL" || $candidate eq $net || ![leaf_takes $candidate $units $limit $start_sinks 1]} continue
+        if {[clock_origin $candidate] ne $origin} continue
+        set reach [distance $flop [[net_driver $candidate] getInst]]
+        if {$best_distance < 0 || $reach < $best_distance} {
+            set best $candidate
+            set best_distance $reach
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no clock leaf with room for [$flop getName]"
+    }
+    connect_pin $flop CLK $best
+    return $best
+}
+
+# Clock tree: every cell from the clock ports through buffers, inverters and gates, and the net on each sink
+# pin, as {cells {name master ...} sinks {instance/pin net ...}}
+proc clock_tree_record {ports} {
+    set cells {}
+    set sinks {}
+    set nets [lmap port $ports { port_net $port }]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            set through [expr {[regexp {^sg13g2_(buf|inv)_} $master] || ([$inst findITerm GCLK] ne "NULL" && $pin eq "CLK")}]
+            if {!$through} {
+                dict set sinks [$inst getName]/$pin [$net getName]
+                continue
+            }
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] $master
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict create cells $cells sinks $sinks]
+}
+
+# Clock cells that are gone or resized, and sinks of the start that sit on another net
+proc clock_tree_changes {start ports} {
+    set now [clock_tree_record $ports]
+    set changes {}
+    dict for {name master} [dict get $start cells] {
+        if {![dict exists $now cells $name] || [dict get $now cells $name] ne $master} {
+            lappend changes "clock cell $name"
+        }
+    }
+    dict for {sink net} [dict get $start sinks] {
+        if {[[ord::get_db_block] findInst [lindex [split $sink /] 0]] eq "NULL"} continue
+        if {![dict exists $now sinks $sink] || [dict get $now sinks $sink] ne $net} {
+            lappend changes "clock sink $sink"
+        }
+    }
+    return $changes
+}
+
+# Nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Scan chains
+# A new flop goes between the two neighbours of one chain, on its own clock, for which the detour is shortest.
+# It takes over the scan input of the one after it, so that delay cells already on that stretch stay ahead of it.
+proc chain_insert {flop chains} {
+    set root [clock_root $flop]
+    set best {}
+    set best_cost -1
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+            lassign [lindex $chain $position] before before_master before_root
+            lassign [lindex $chain [expr {$position + 1}]] after after_master after_root
+            if {$before_root ne $root || $after_root ne $root} continue
+            set first [[ord::get_db_block] findInst $before]
+            set second [[ord::get_db_block] findInst $after]
+            if {$first eq "NULL" || $second eq "NULL"} continue
+            set cost [expr {[distance $first $flop] + [distance $flop $second] - [distance $first $second]}]
+            if {$best_cost < 0 || $cost < $best_cost} {
+                set best [list $index $position $second]
+                set best_cost $cost
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "no scan chain on the clock of [$flop getName]"
+    }
+    lassign $best index position second
+    set shift [net_of $second SCD]
+    connect_pin $flop SCD $shift
+    connect_pin $second SCD [output_net $flop]
+    set chain [linsert [lindex $chains $index] [expr {$position + 1}] [list [$flop getName] [[$flop getMaster] getName] $root]]
+    return [list [lreplace $chains $index $index $chain] $index [$second getName]]
+}
+
+proc chain_lengths_of {chains} {
+    return [lmap chain $chains { llength [lsearch -all -not -index 1 $chain $::lockup_master] }]
+}
+
+# Every placed cell but the given ones is fixed, and later placed again
+proc fix_all_but {names} {
+    set free {}
+    foreach name $names {
+        dict set free $name 1
+    }
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend fixed $inst
+        }
+    }
+    return $fixed
+}
+
+proc unfix {fixed} {
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Placement of the new cells alone
+proc place_new_cells {names} {
+    set fixed [fix_all_but $names]
+    detailed_placement
+    unfix $fixed
+}
+
+# Net of every cell pin, supplies aside
+proc connection_snapshot {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set pins $name/[[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+    }
+    return $pins
+}
+
+# Nets that a pin of a remaining cell left or joined since the snapshot
+proc rewired_nets {before} {
+    set block [ord::get_db_block]
+    set names {}
+    set now [connection_snapshot]
+    dict for {pin net} $before {
+        if {![dict exists $now $pin]} continue
+        set current [dict get $now $pin]
+        if {$current ne $net} {
+            dict set names $net 1
+            dict set names $current 1
+        }
+    }
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets of the given cells, supplies aside
+proc nets_of_cells {names} {
+    set nets {}
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Pins that the change bears on: those of the new cells and every pin on a touched net
+proc change_pins {names nets} {
+    set pins {}
+    foreach name $names {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name]] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $pins]
+}
+
+# Worst setup and hold slack of the paths through the given pins, and the pins where they are
+proc pin_slack {pins} {
+    set setup 1e9
+    set setup_pin ""
+    set hold 1e9
+    set hold_pin ""
+    foreach pin $pins {
+        set max [get_property $pin slack_max]
+        set min [get_property $pin slack_min]
+        if {$max ne "" && $max < $setup} {
+            set setup $max
+            set setup_pin [get_full_name $pin]
+        }
+        if {$min ne "" && $min < $hold} {
+            set hold $min
+            set hold_pin [get_full_name $pin]
+        }
+    }
+    return [list $setup $setup_pin $hold $hold_pin]
+}
+
+# Everything but the given cells and nets is left as it is while repair runs
+proc hold_all_but {names nets} {
+    set held {}
+    set block [ord::get_db_block]
+    set free {}
+    foreach object [concat [lmap name $names { $block findInst $name }] $nets [nets_of_cells $names]] {
+        dict set free $object 1
+    }
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[$object isDoNotTouch] || [dict exists $free $object]} continue
+        if {[string match "*dbNet*" $object] && [$object getSigType] in {POWER GROUND}} continue
+        $object setDoNotTouch 1
+        lappend held $object
+    }
+    return $held
+}
+
+proc release {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# Markers in a report of the router's check
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*bbox = } [read $file]]
+    close $file
+    return $count
+}
