@@ -1,4 +1,4 @@
-# The router's own check of the final database, which stands in for sign-off's routing check (README, Status)
+# The router's own check of the final database, beside sign-off's routing check
 
 ROUTE_CHECK_DB ?= $(FLOW_DIR)/final/dbf_final.odb
 ROUTE_CHECK_DIR ?= build/checks/route
