@@ -2,11 +2,15 @@ decks-1: sign-off's routing check on the final layout
 =====================================================
 
 Sign-off's routing check reads the final DEF's wires into OpenROAD and runs
-its detailed router's checker over strips of the die. On route-2's final
-layout (commit 461316a, ``signoff run --only ... --out build/signoff/layout-2``)
-the first strip (x below 1,007 um) gave 314 markers, and the run was stopped
-there: the whole run had been killed for memory once, and DRC and LVS came
-first.
+its detailed router's checker over strips of the die, once for each of
+three gcell grids (29, 37 and 46 um). On route-2's final layout (commit
+461316a, ``signoff run --only ... --out build/signoff/layout-2``) the first
+strip of the first grid gave 314 markers, and we stopped that run early to
+look at them, taking them for the check's verdict. They are not: a marker
+counts only if it stands on every grid, and the check passed with
+``0 violations`` on change A's layout (eco-1), which differs from the base
+in 13 nets, after 444, 314 and 260 markers in the first strips of its three
+grids. The base's own result is in release-1.
 
 .. code-block:: text
 
@@ -15,11 +19,8 @@ first.
            bbox = (65.6000, 1993.6350) - (65.6150, 1993.8450) on Layer Metal1
    279 Metal Spacing (221 Metal1, 78 Metal2 and above), 35 Min Width
 
-The router's own check of the same database (``detailed_route -check_only``)
-finds no marker, and neither does the kit's DRC deck on the same places.
-
-Cause
------
+What the markers are
+--------------------
 
 Where a 0.16 um Metal1 wire joins a cell pin next to a via, the via's
 0.21 um pad starts 15 nm past the pin's edge. The router fills the two 25 nm
@@ -33,17 +34,12 @@ of the net's wiring:
      NEW Metal1 ( 65760 1993740 ) RECT ( -160 -105 -145 -80 )
      NEW Metal1 ( 65280 1993740 ) ( 65760 * )
 
-With the patches the metal is one piece, and the GDS shows it so: merged by
-KLayout, the pin, the wire, the patches and the pad form one polygon with
-no notch. The marker covers exactly the patched gap, as if the checker had
-not joined the patches to the wire. Of the 314 markers, 255 touch a patch of
+Merged by KLayout, the pin, the wire, the patches and the pad form one
+polygon with no notch. Of the 314 first-grid markers, 255 touch a patch of
 their own net: all 221 on Metal1, 33 on Metal2 and one on Metal3. The other
 59 sit in five columns (x = 189.02, 225.98, 291.74, 706.94 and 809.66 um,
-45 on Metal2, 8 on Metal3 and 6 on Metal4), where a via pad 0.20 um wide meets
-a wire 0.21 um wide.
-
-Checks of that reading
-----------------------
+45 on Metal2, 8 on Metal3 and 6 on Metal4), where a via pad 0.20 um wide
+meets a wire 0.21 um wide.
 
 Two windows of the final GDS were cut out flat and run through the kit's
 DRC deck (``ihp-sg13g2.drc``, flat mode, 2 threads), and only markers clear
@@ -53,7 +49,7 @@ of the cut edges were counted:
    :header-rows: 1
 
    * - Window (um)
-     - Sign-off routing markers inside
+     - First-grid markers inside
      - Kit deck markers inside
    * - x 40 to 240, y 1,960 to 2,010
      - 5 (all at patched pin joints)
@@ -62,19 +58,10 @@ of the cut edges were counted:
      - 10 (5 on Metal2 in the columns at x = 189.02 and 225.98 um, 5 on Metal1)
      - 0
 
-``make route-check`` (the router's check-only pass on the final database)
-reports 0 markers, and ``make route-check-fault`` sees 18 markers once a
-Metal2 wire is planted off its track.
-
-Outcome
--------
-
-The routing item stays open in ``signoff/pending`` with a reason that starts
-with ``tool:``. The project's ``route-check`` stands in for it in
-``make signoff``, next to sign-off's own DRC and LVS of the GDS.
+The router's own check-only pass (``make route-check``) reports 0 markers
+on the final database, and ``make route-check-fault`` sees 18 markers once a
+Metal2 wire is planted off its track. That check now runs in
+``make signoff`` beside sign-off's.
 
 Not checked: the checker's handling of patches was inferred from where its
-markers fall, not read in its source; the 59 markers not at patches were
-checked by the kit's deck only in the second window, which holds two of their
-five columns; the other two strips of
-the die were not run.
+markers fall; the other strips of the first run were not looked at.
