@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c6589b9..015c72c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -358,6 +358,74 @@ row 0 of a picture with core 0, after ``rst_n`` and after every write of
+@@ -358,6 +358,77 @@
  ``CTRL.CORES``; both restart the block's row and column counters. The cores
  must be reset together with ``rst_n`` and must start a new picture after it.
  
@@ -33,7 +32,9 @@ index c6589b9..015c72c 100644
 +Here ``N`` is CTRL.CORES + 1 and ``H`` the height in the last pair's header.
 +The block counts each core's columns itself. The count starts at 0 with the
 +core's first pair and again after every last column, and the last column is
-+``W``-1 for the width ``W`` in the previous pair's header. The header's row
++``W``-1 for the width ``W`` in the previous pair's header. The count has seven
++bits, so it also starts again after column 127, which only a width that
++shrinks within a row can reach. The header's row
 +field (beat 0, bits 24:19) is compared.
 +
 +Where a range is given, the row the rules expect depends on pictures that
@@ -69,15 +70,16 @@ index c6589b9..015c72c 100644
 +pairs of a case that set the bit (``python3 model/dbf_model.py CASE
 +--row-errors``).
 +
-+The check is made in the ``clk`` cycle in which header beat 0 is written into
-+the core's slot, and ROW_ERR is set at the end of that cycle. A STATUS read
++The check is made in the ``clk`` cycle after the one in which header beat 0
++is written into the core's slot, and ROW_ERR is set at the end of the cycle
++after the check. A STATUS read
 +whose ``reg_req`` rises after the pair's last beat has been accepted returns
 +ROW_ERR = 1.
 +
  Egress link
  -----------
  
-@@ -432,7 +500,7 @@ return 0 and writes to them are ignored. Reserved bits read 0.
+@@ -432,7 +503,7 @@
       - 2
       - W1C
       - 0
@@ -86,7 +88,7 @@ index c6589b9..015c72c 100644
     * - 2
       - IRQ_ENABLE
       - 1
-@@ -444,7 +512,7 @@ return 0 and writes to them are ignored. Reserved bits read 0.
+@@ -444,7 +515,7 @@
       - 2
       - RW
       - 0
@@ -95,7 +97,7 @@ index c6589b9..015c72c 100644
     * - 3
       - PAIR_COUNT
       - 31:0
-@@ -459,9 +527,20 @@ return 0 and writes to them are ignored. Reserved bits read 0.
+@@ -459,9 +530,20 @@
       - block version
  
  ``reg_irq`` is high while ``(STATUS & IRQ_ENABLE) & 0x6`` is not zero. CTRL,
@@ -119,7 +121,7 @@ index c6589b9..015c72c 100644
  
  Resets
  ------
-@@ -471,7 +550,8 @@ synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
+@@ -471,7 +553,8 @@
  
  ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
  was being received), all slots, the scheduler's counters, the datapath, the
@@ -129,18 +131,18 @@ index c6589b9..015c72c 100644
  the egress are lost. While ``rst_n`` is low ``in_ready`` and ``out_valid`` are
  low and ``reg_ack`` does not rise. A register request that is still held
  when ``rst_n`` is released is served once, after the release. STATUS.CORE_RESET
-@@ -511,8 +591,8 @@ Where requests meet
+@@ -511,8 +594,8 @@
       - the slot's last block read and a new header from core ``c``
       - cannot meet: the core has no credit until the read has happened and ``in_credit[c]`` has pulsed
     * - STATUS bit
 -     - a write-1-to-clear and a new event in the same cycle
 -     - the bit stays set
-+     - a write-1-to-clear and a new event in the same cycle (``rst_n`` low for CORE_RESET, a pair that breaks the row order for ROW_ERR)
++     - a write-1-to-clear and a new event in the same cycle (``rst_n`` low for CORE_RESET, for ROW_ERR the error of a pair that breaks the row order, two cycles after its header beat 0 is written)
 +     - the bit stays set, and ``reg_irq`` stays high if the bit is enabled
     * - STATUS or PAIR_COUNT
       - a read and an update in the same cycle
       - the read returns the old or the new value; either is correct
-@@ -545,3 +625,11 @@ CTRL.ENABLE. While it is 0 no pair starts and no beat is accepted, but the
+@@ -545,3 +628,11 @@
  pairs in flight finish, so pairs that were already waiting in their slots
  when it was cleared become free together. They start one after another, the
  lowest row first, once ENABLE is set again.
@@ -153,10 +155,9 @@ index c6589b9..015c72c 100644
 +set. Change B waits for the core team's sign-off of the header fields that
 +it checks.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d513c3d..a0e4e36 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -68,7 +68,7 @@ Units
+@@ -68,7 +68,7 @@
       - Job
     * - Ingress writer
       - ``dbf_ingress``
@@ -165,7 +166,7 @@ index d513c3d..a0e4e36 100644
     * - Row scheduler
       - ``dbf_sched``
       - per-core column counters, leading-core pointer, lag check, pick of the lowest row
-@@ -98,7 +98,7 @@ Units
+@@ -98,7 +98,7 @@
       - output FIFO with two push ports, valid/ready
     * - Register block
       - ``dbf_regs``
@@ -174,7 +175,7 @@ index d513c3d..a0e4e36 100644
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -421,6 +421,14 @@ synchronized back to raise ``reg_ack``. Address, write flag and data are held
+@@ -421,6 +421,14 @@
  by the host and sampled in ``clk`` only after the synchronized request, so they
  need no synchronizer of their own.
  
@@ -189,7 +190,7 @@ index d513c3d..a0e4e36 100644
  SRAM timing budgets
  -------------------
  
-@@ -584,13 +592,45 @@ workload). One core's pair usually becomes free a cycle before another's,
+@@ -596,13 +604,58 @@
  because the lag flags are registered and the pick runs in every cycle in
  which the start buffer is free.
  
@@ -202,14 +203,26 @@ index d513c3d..a0e4e36 100644
 +The check needs one number per core: the row that the core must send once
 +its current row is complete. Every header gives that row as its own row plus
 +N, or, past the picture's end, a bound of 0 to 3, which we keep as 60 to 63
-+because no picture has such rows. The ingress keeps the number of each
-+core's last header in six flip-flops. The next header of the core is checked
-+against it at the start of a row, which the ingress's column count already
-+tells, and within a row it must give the same number, which holds only for
-+the same row. The row and height fields that the ingress keeps per core in
-+the base design are read by nothing there, so synthesis removes them, and
-+reusing them would have cost 48 flip-flops instead of 24. The column count
-+and the width are in the netlist and are reused.
++because no picture has such rows. The number is never 0, so 0 marks a core
++that has sent no pair since ``rst_n`` or the last restart, and its bound is
++its core number. The ingress keeps the number of each core's last header in
++six flip-flops. The next header of the core is checked against it at the
++start of a row, and within a row it must give the same number, which holds
++only for the same row.
++
++The check runs in the cycle after header beat 0 has been written, from
++registers only. Twelve flip-flops take the row and height fields of every beat
++that leaves the skid buffer, so they hold the header's fields in that cycle.
++The pair's core is in ``pair_core``, and the core's column count has already
++moved on, so a count of 0 marks the start of a row. Nothing is added to the
++paths of the header beat. A first version of the change checked the beat in
++the cycle in which it was written, and synthesis then left out the 52 clock
++gates of the skid buffer, which the routed clock tree holds. Reading the
++beat from its skid entry a cycle later would save the twelve flip-flops, but
++synthesis dropped the gates in two of the three builds that we made of it.
++The row and height fields that the ingress keeps per
++core in the base design are read by nothing there, so synthesis removes
++them, and reading them would have cost 48 flip-flops instead of 24.
 +
 +A core sees only its own rows, so across a picture end, and for its first
 +pair, the check knows only the highest row that the core may send. Pictures
@@ -217,9 +230,10 @@ index d513c3d..a0e4e36 100644
 +core's next row down (the bench's ``small`` and ``boundary`` cases hold such
 +pictures). There the check reports only a row above that bound.
 +
-+The change adds 26 flip-flops, 24 in ``dbf_ingress`` and 2 in ``dbf_regs``,
++The change adds 40 flip-flops, 38 in ``dbf_ingress`` and 2 in ``dbf_regs``,
 +all on the free clock and none behind a new gate, so their enables stay
-+multiplexers. The error goes straight from the ingress into ROW_ERR. The
++multiplexers. The error is registered in the ingress and sets ROW_ERR a cycle
++later, so that no path of the check reaches the register block. The
 +CORE_RESET interrupt now takes the same registered level as ROW_ERR, so that
 +the port keeps its one interrupt synchronizer and gains no ``reg_clk``
 +flip-flop.
@@ -237,10 +251,9 @@ index d513c3d..a0e4e36 100644
  egress sample against the model's pictures exactly once, and checks the
  ports' protocol rules.
 diff --git a/model/dbf_model.py b/model/dbf_model.py
-index 505bf97..55ac815 100644
 --- a/model/dbf_model.py
 +++ b/model/dbf_model.py
-@@ -560,6 +560,45 @@ def decode_streams(streams, cores):
+@@ -560,6 +560,45 @@
      return pictures
  
  
@@ -271,14 +284,14 @@ index 505bf97..55ac815 100644
 +            header = decode_header(stream[PAIR_BEATS * index:PAIR_BEATS * index + HEADER_BEATS])
 +            after = row_after(header.row, header.height, cores)
 +            column_end = (column + 1) % 128 == width
-+            if arrived and not column_end:
++            column = 0 if not arrived or column_end else (column + 1) % 128
++            if column != 0:
 +                wrong = after != kept
 +            else:
 +                expected = kept if arrived else 60 + header.core
 +                wrong = header.row > expected - 60 if expected >= 60 else header.row != expected
 +            if wrong:
 +                errors.append((core, index, header.row))
-+            column = 0 if not arrived or column_end else column + 1
 +            width, kept, arrived = header.width, after, True
 +    return errors
 +
@@ -286,7 +299,7 @@ index 505bf97..55ac815 100644
  # Case files
  
  def read_hex(path):
-@@ -572,10 +611,9 @@ def read_hex(path):
+@@ -572,10 +611,9 @@
      return values
  
  
@@ -299,7 +312,7 @@ index 505bf97..55ac815 100644
      lengths = info[2:6]
      streams = []
      for core in range(4):
-@@ -583,6 +621,13 @@ def load_case(directory):
+@@ -583,6 +621,13 @@
          streams.append(beats[:lengths[core]])
          if len(streams[core]) != lengths[core]:
              raise ValueError("stream_c%d.hex holds fewer beats than info.hex says" % core)
@@ -313,7 +326,7 @@ index 505bf97..55ac815 100644
      pictures = decode_streams(streams, cores)
      described = [tuple(info[6 + 3 * p:9 + 3 * p]) for p in range(count)]
      actual = [(p.tag, p.width, p.height) for p in pictures]
-@@ -624,8 +669,18 @@ def main(argv=None):
+@@ -624,8 +669,18 @@
      parser.add_argument("--picture", type=int, help="only this picture of the sequence")
      parser.add_argument("--pair", type=int, nargs=2, metavar=("ROW", "COLUMN"), help="only this pair (text format)")
      parser.add_argument("--output", help="write the dump here instead of standard output")
@@ -333,10 +346,9 @@ index 505bf97..55ac815 100644
  
      if args.check:
 diff --git a/model/test_dbf_model.py b/model/test_dbf_model.py
-index 65697c9..b41ea29 100644
 --- a/model/test_dbf_model.py
 +++ b/model/test_dbf_model.py
-@@ -377,6 +377,68 @@ class Streams(unittest.TestCase):
+@@ -377,6 +377,73 @@
          self.assertEqual(rows, [1, 1, 1])
  
  
@@ -383,6 +395,11 @@ index 65697c9..b41ea29 100644
 +        self.assertEqual(self.errors([(0, 0), (0, 1), (3, 0), (3, 1)], 2), [2])
 +        self.assertEqual(self.errors([(0, 0), (0, 1), (0, 0)], 2), [2])
 +
++    def test_column_wrap(self):
++        # a width that shrinks within the row lets the count pass 127, and column 0 starts a row again
++        stream = header_stream([(0, 0)], width=100) + header_stream([(0, 0)] * 128, width=1)
++        self.assertEqual(model.row_order_errors([stream, [], [], []], 1), [(0, 128, 0)])
++
 +    def test_first_pair(self):
 +        # core 2 of four starts at row 2, or lower when the first pictures are short
 +        self.assertEqual(self.errors([(2, 0)], 4, core=2), [])
@@ -406,10 +423,9 @@ index 65697c9..b41ea29 100644
      """The committed cases are consistent with the model and make the filter act."""
  
 diff --git a/rtl/dbf.sv b/rtl/dbf.sv
-index 6c22b09..7cbe751 100644
 --- a/rtl/dbf.sv
 +++ b/rtl/dbf.sv
-@@ -71,7 +71,8 @@ module dbf #(
+@@ -71,7 +71,8 @@
    logic [1:0]  cores;
    logic        restart;
    logic        idle;
@@ -419,7 +435,7 @@ index 6c22b09..7cbe751 100644
    logic        core_reset_status;
    logic        core_reset_clear;
  
-@@ -95,7 +96,7 @@ module dbf #(
+@@ -95,7 +96,7 @@
      .wdata(reg_access_wdata),
      .rdata(reg_access_rdata),
      .done(reg_access_done),
@@ -428,7 +444,7 @@ index 6c22b09..7cbe751 100644
      .core_reset_clear(core_reset_clear),
      .core_reset_status(core_reset_status)
    );
-@@ -117,7 +118,8 @@ module dbf #(
+@@ -117,7 +118,8 @@
      .restart(restart),
      .idle(idle),
      .pair_done(pair_done),
@@ -438,7 +454,7 @@ index 6c22b09..7cbe751 100644
      .core_reset_status(core_reset_status),
      .core_reset_clear(core_reset_clear)
    );
-@@ -147,6 +149,7 @@ module dbf #(
+@@ -147,6 +149,7 @@
      .in_credit(in_credit),
      .enable(enable),
      .restart(restart),
@@ -446,7 +462,7 @@ index 6c22b09..7cbe751 100644
      .slot_release(slot_release),
      .slot_release_core(slot_release_core),
      .seq_a_wen(seq_a_wen),
-@@ -160,6 +163,7 @@ module dbf #(
+@@ -160,6 +163,7 @@
      .slot_col(slot_col),
      .slot_row(slot_row),
      .slot_height(slot_height),
@@ -455,7 +471,6 @@ index 6c22b09..7cbe751 100644
    );
  
 diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
-index f912c9d..38fdb4c 100644
 --- a/rtl/dbf_ingress.sv
 +++ b/rtl/dbf_ingress.sv
 @@ -1,7 +1,9 @@
@@ -463,13 +478,13 @@ index f912c9d..38fdb4c 100644
  // buffer (word 64c + beat) on port A, in every cycle that the sequencer leaves the port free.
  // Header beat 0 gives the slot its picture size and row, and the arrival column is counted per
 -// core. Credits go out once after the first enable and then one for every slot release.
-+// core. Each header's row is checked against the row order that the core's previous header sets,
-+// and a mismatch is reported to the register block. Credits go out once after the first enable
-+// and then one for every slot release.
++// core. In the cycle after a header has been stored, its row is checked against the row order
++// that the core's previous header sets, and a mismatch is reported to the register block a cycle
++// later. Credits go out once after the first enable and then one for every slot release.
  module dbf_ingress (
    input  logic              clk,
    input  logic              rst_n,
-@@ -13,6 +15,7 @@ module dbf_ingress (
+@@ -13,6 +15,7 @@
  
    input  logic              enable,
    input  logic              restart,
@@ -477,7 +492,7 @@ index f912c9d..38fdb4c 100644
    input  logic              slot_release,
    input  logic [1:0]        slot_release_core,
  
-@@ -29,6 +32,7 @@ module dbf_ingress (
+@@ -29,6 +32,7 @@
    output logic [3:0][6:0]   slot_col,
    output logic [3:0][5:0]   slot_row,
    output logic [3:0][5:0]   slot_height,
@@ -485,88 +500,98 @@ index f912c9d..38fdb4c 100644
    output logic              idle
  );
  
-@@ -51,7 +55,16 @@ module dbf_ingress (
-   logic [3:0]        last_write;
+@@ -52,6 +56,20 @@
    logic [3:0]        release_core;
    logic [3:0]        arrived;
-+  logic [3:0]        column_end;
    logic              credits_sent;
-+  logic [1:0]        header_core;
-+  logic [5:0]        header_row;
-+  logic [5:0]        header_height;
++  logic              check;
++  logic [5:0]        checked_row;
++  logic [5:0]        checked_height;
++  logic [3:0]        column_zero;
++  logic              row_start;
 +  logic [6:0]        row_sum;
 +  logic [5:0]        row_after;
 +  logic [3:0][5:0]   row_after_kept;
 +  logic [5:0]        expected;
++  logic              first;
++  logic              bounded;
++  logic [1:0]        bound;
++  logic [5:0]        compared;
 +  logic              row_mismatch;
  
    // Skid buffer
    assign accept = in_valid && in_ready;
-@@ -105,6 +118,7 @@ module dbf_ingress (
-       header_write[core] = drain && header_beat && head[1:0] == 2'(core);
-       last_write[core] = drain && last_beat && pair_core == 2'(core);
-       release_core[core] = slot_release && slot_release_core == 2'(core);
-+      column_end[core] = slot_col[core] + 7'd1 == slot_width[core];
+@@ -144,6 +162,66 @@
+       end
      end
    end
- 
-@@ -128,7 +142,7 @@ module dbf_ingress (
-         slot_width[core] <= head[12:6];
-         slot_height[core] <= head[18:13];
-         slot_row[core] <= head[24:19];
--        if (!arrived[core] || slot_col[core] + 7'd1 == slot_width[core]) begin
-+        if (!arrived[core] || column_end[core]) begin
-           slot_col[core] <= 7'd0;
-         end else begin
-           slot_col[core] <= slot_col[core] + 7'd1;
-@@ -145,6 +159,42 @@ module dbf_ingress (
-     end
-   end
- 
-+  // Row-order check
-+  // Each header gives the row that its core must send once this row is complete: the row N on,
-+  // or, past the picture's end, a bound of 0 to 3 kept as 60 to 63. A core does not see the
-+  // pictures that lie wholly in the other cores' rows, so only that bound is known there, and a
-+  // core's first pair has the bound of its core number. Within a row the next header must give
-+  // the same row after, which holds only for the same row.
-+  assign header_core = head[1:0];
-+  assign header_row = head[24:19];
-+  assign header_height = head[18:13];
-+  assign row_sum = {1'b0, header_row} + {5'd0, cores} + 7'd1;
-+  assign row_after = row_sum < {1'b0, header_height}
-+                   ? row_sum[5:0] : {4'b1111, 2'(row_sum - {1'b0, header_height})};
-+  assign expected = arrived[header_core] ? row_after_kept[header_core] : {4'b1111, header_core};
 +
-+  always_comb begin
-+    if (arrived[header_core] && !column_end[header_core]) begin
-+      row_mismatch = row_after != expected;
-+    end else if (expected[5:2] == 4'b1111) begin
-+      row_mismatch = header_row > {4'd0, expected[1:0]};
++  // Row-order check
++  // It runs in the cycle after header beat 0 has been written, on registers alone, so nothing is
++  // added to the paths of the header beat. The row and height are taken from the beat in every
++  // cycle, pair_core then holds its core and slot_col the core's new column, which is 0 at the
++  // start of a row.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      check <= 1'b0;
 +    end else begin
-+      row_mismatch = header_row != expected;
++      check <= drain && header_beat;
 +    end
 +  end
 +
-+  assign row_error = drain && header_beat && row_mismatch;
++  always_ff @(posedge clk) begin
++    checked_row <= head[24:19];
++    checked_height <= head[18:13];
++  end
++
++  always_comb begin
++    for (int core = 0; core < 4; core++) begin
++      column_zero[core] = slot_col[core] == 7'd0;
++    end
++  end
++
++  assign row_start = column_zero[pair_core];
++
++  // Row that the core must send once this row is complete: N rows on, or past the picture's end
++  // a bound of 0 to 3, kept as 60 to 63. The value is never 0, so 0 stands for no pair since
++  // rst_n or the last restart, whose bound is the core number.
++  assign row_sum = {1'b0, checked_row} + {5'd0, cores} + 7'd1;
++  assign row_after = row_sum < {1'b0, checked_height}
++                   ? row_sum[5:0] : {4'b1111, 2'(row_sum - {1'b0, checked_height})};
++
++  // At the start of a row the header's row is compared, within a row the row that it leads to
++  assign expected = row_after_kept[pair_core];
++  assign first = expected == 6'd0;
++  assign bounded = first || expected[5:2] == 4'b1111;
++  assign bound = first ? pair_core : expected[1:0];
++  assign compared = row_start ? checked_row : row_after;
++  assign row_mismatch = row_start && bounded ? checked_row > {4'd0, bound} : compared != expected;
++
++  // The error is registered here, so that its path to the register block starts at a flip-flop.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      row_error <= 1'b0;
++    end else begin
++      row_error <= check && row_mismatch;
++    end
++  end
 +
 +  for (genvar core = 0; core < 4; core++) begin : g_row_after
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        row_after_kept[core] <= 6'd0;
-+      end else if (header_write[core]) begin
-+        row_after_kept[core] <= row_after;
++      end else if (restart || (check && pair_core == 2'(core))) begin
++        row_after_kept[core] <= restart ? 6'd0 : row_after;
 +      end
 +    end
 +  end
-+
+ 
    // Credits
    always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
 diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
-index 49a75b6..bda937d 100644
 --- a/rtl/dbf_regport.sv
 +++ b/rtl/dbf_regport.sv
-@@ -24,7 +24,7 @@ module dbf_regport (
+@@ -24,7 +24,7 @@
    output logic [2:0]  wdata,
    input  logic [31:0] rdata,
    input  logic        done,
@@ -575,7 +600,7 @@ index 49a75b6..bda937d 100644
    input  logic        core_reset_clear,
    output logic        core_reset_status
  );
-@@ -39,7 +39,7 @@ module dbf_regport (
+@@ -39,7 +39,7 @@
    logic acknowledge;
    logic abandoned;
    logic core_reset;
@@ -584,7 +609,7 @@ index 49a75b6..bda937d 100644
    logic reg_reset_clk_n;
    logic handshake_reset_n;
    logic request_seen;
-@@ -118,7 +118,7 @@ module dbf_regport (
+@@ -118,7 +118,7 @@
      end
    end
  
@@ -593,13 +618,13 @@ index 49a75b6..bda937d 100644
    always_ff @(posedge reg_clk or negedge core_reset_n) begin
      if (!core_reset_n) begin
        core_reset <= 1'b1;
-@@ -127,18 +127,19 @@ module dbf_regport (
+@@ -127,18 +127,20 @@
      end
    end
  
--  dbf_sync u_irq_enable_sync (
-+  // Interrupt, from the level that clk forms of both status bits and their enables
-+  dbf_sync u_irq_sync (
++  // Interrupt, from the level that clk forms of both status bits and their enables. The
++  // synchronizer keeps the name that it had when it carried the CORE_RESET enable alone.
+   dbf_sync u_irq_enable_sync (
      .clk(reg_clk),
      .rst_n(core_reset_n),
 -    .d(core_reset_irq_enable),
@@ -618,7 +643,6 @@ index 49a75b6..bda937d 100644
    end
  
 diff --git a/rtl/dbf_regs.sv b/rtl/dbf_regs.sv
-index ffd27b7..0c0e74d 100644
 --- a/rtl/dbf_regs.sv
 +++ b/rtl/dbf_regs.sv
 @@ -1,6 +1,7 @@
@@ -629,7 +653,7 @@ index ffd27b7..0c0e74d 100644
  module dbf_regs (
    input  logic        clk,
    input  logic        rst_n,
-@@ -18,7 +19,8 @@ module dbf_regs (
+@@ -18,7 +19,8 @@
    input  logic        idle,
    input  logic        pair_done,
  
@@ -639,7 +663,7 @@ index ffd27b7..0c0e74d 100644
    input  logic        core_reset_status,
    output logic        core_reset_clear
  );
-@@ -32,13 +34,17 @@ module dbf_regs (
+@@ -32,13 +34,17 @@
  
    logic        ctrl_write;
    logic        irq_enable_write;
@@ -657,7 +681,7 @@ index ffd27b7..0c0e74d 100644
    assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
  
    // CTRL
-@@ -73,6 +79,25 @@ module dbf_regs (
+@@ -73,6 +79,25 @@
      end
    end
  
@@ -683,7 +707,7 @@ index ffd27b7..0c0e74d 100644
    // PAIR_COUNT
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -82,11 +107,11 @@ module dbf_regs (
+@@ -82,11 +107,11 @@
      end
    end
  
