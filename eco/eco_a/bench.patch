@@ -140,7 +140,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +  task automatic hold_enable(input logic [31:0] control, input bit directed);
 +    logic [31:0] value;
 +    int ready [$];
-+    int lead;
++    int leading;
 +    int first;
 +    int second;
 +    int round_robin;
@@ -196,9 +196,9 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +    end
 +
 +    // pairs that may start
-+    lead = 0;
-+    while (lead < case_rows - 1 && row_started[lead] == row_width[lead])
-+      lead++;
++    leading = 0;
++    while (leading < case_rows - 1 && row_started[leading] == row_width[leading])
++      leading++;
 +    for (int k = 0; k < 4; k++) begin
 +      int row;
 +      int column;
@@ -206,7 +206,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +        continue;
 +      row = pair_sequence_row[k][slot_pair[k]];
 +      column = pair_column[k][slot_pair[k]];
-+      if (row == lead || (row > 0 && row_started[row - 1] >= column + 2 && column != row_width[row] - 1))
++      if (row == leading || (row > 0 && row_started[row - 1] >= column + 2 && column != row_width[row] - 1))
 +        ready.push_back(k);
 +    end
 +    hold_count++;
@@ -238,7 +238,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +    else if (directed)
 +      report_error($sformatf("directed hold: round-robin and lowest-row picks agree on core %0d", first));
 +    $display("ENABLE held low: %0d ready:%s, leading row %0d, last start core %0d, lowest row core %0d, round-robin core %0d",
-+             ready.size(), ready_rows(ready), lead, last_started, first, round_robin);
++             ready.size(), ready_rows(ready), leading, last_started, first, round_robin);
 +
 +    // release
 +    release_order.delete();
