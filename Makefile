@@ -40,7 +40,8 @@ early: $(FLOW_DIR)/6_detail_place.def
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
 # Sign-off: the whole command on each revision, then the project's own checks on it. The base revision is built
-# from the sources; the revision with both late changes is the ECO stages on the base's final database.
+# from the sources; the revision with both late changes is the ECO stages on the base's final database (change A's
+# layout is built on the way, and make signoff-eco_a signs it off alone).
 # Each command and check is tried, and the summary line counts them; make fails if any fails.
 OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops gated-flops-fault \
 	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault
@@ -56,7 +57,7 @@ own_checks_of = CHECK_DEF=$(2)/dbf_final.def CHECK_NETLIST=$(2)/dbf_final.v NETL
 
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-base own-checks-base signoff-eco_a signoff-eco own-checks-eco; do \
+	for step in signoff-base own-checks-base signoff-eco own-checks-eco; do \
 	  echo "signoff: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else echo "signoff: make $$step failed"; failed=$$((failed + 1)); fi; \
