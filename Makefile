@@ -68,7 +68,7 @@ signoff:
 signoff-base: $(FLOW_DIR)/final/dbf_final.gds $(FLOW_DIR)/final/dbf_final.spef
 	$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-eco_a signoff-eco: signoff-%: eco-source-%
+signoff-eco_a signoff-eco: signoff-%: eco-source-eco_a eco-source-%
 	$(MAKE) --no-print-directory eco VARIANT=$*
 	$(SIGNOFF) run signoff/dbf-eco.toml -D variant=$* -j $(SIGNOFF_THREADS) --out build/signoff/dbf-$*
 
