@@ -107,6 +107,7 @@ $(POWER_DIR)/cells.v: $(POWER_LIBERTY) scripts/statetable_cells.py
 # Simulation build: $(1) name, $(2) top module, $(3) bench files, $(4) netlist
 define simulation_build
 $(call checks_stamp,$(POWER_DIR)/$(1).stamp,$(4) $(3) $(POWER_DIR)/cells.v,$(VERILATOR_OPTIONS))
+$(POWER_DIR)/$(1).stamp: $(POWER_DIR)/cells.v
 
 $(POWER_DIR)/$(1)/sim: $(POWER_DIR)/$(1).stamp
 	rm -rf $(POWER_DIR)/$(1)
