@@ -216,36 +216,69 @@ proc unrouted_nets {} {
 }
 
 # Scan chains
-# A new flop goes between the two neighbours of one chain, on its own clock, for which the detour is shortest.
-# It takes over the scan input of the one after it, so that delay cells already on that stretch stay ahead of it.
-proc chain_insert {flop chains} {
-    set root [clock_root $flop]
+# A run of new flops, in nearest-neighbour order, goes between the two neighbours of one chain, on its own clock,
+# where it adds the least wire, each end that meets a flop of another clock leaf counting as $::chain_leaf_penalty
+# um more. It takes over the scan input of the flop after it, so that delay cells already on that stretch stay
+# ahead of it.
+proc chain_insert_run {flops chains} {
+    set root [clock_root [lindex $flops 0]]
+    set order [list [lindex $flops 0]]
+    set left [lrange $flops 1 end]
+    while {[llength $left]} {
+        set last [lindex $order end]
+        set best_index 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            set reach [distance $last [lindex $left $index]]
+            if {$best_distance < 0 || $reach < $best_distance} {
+                set best_index $index
+                set best_distance $reach
+            }
+        }
+        lappend order [lindex $left $best_index]
+        set left [lreplace $left $best_index $best_index]
+    }
+    set block [ord::get_db_block]
     set best {}
     set best_cost -1
-    for {set index 0} {$index < [llength $chains]} {incr index} {
-        set chain [lindex $chains $index]
-        for {set position 0} {$position < [llength $chain] - 1} {incr position} {
-            lassign [lindex $chain $position] before before_master before_root
-            lassign [lindex $chain [expr {$position + 1}]] after after_master after_root
-            if {$before_root ne $root || $after_root ne $root} continue
-            set first [[ord::get_db_block] findInst $before]
-            set second [[ord::get_db_block] findInst $after]
-            if {$first eq "NULL" || $second eq "NULL"} continue
-            set cost [expr {[distance $first $flop] + [distance $flop $second] - [distance $first $second]}]
-            if {$best_cost < 0 || $cost < $best_cost} {
-                set best [list $index $position $second]
-                set best_cost $cost
+    foreach run [list $order [lreverse $order]] {
+        set head [lindex $run 0]
+        set tail [lindex $run end]
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+                lassign [lindex $chain $position] before before_master before_root
+                lassign [lindex $chain [expr {$position + 1}]] after after_master after_root
+                if {$before_root ne $root || $after_root ne $root} continue
+                set first [$block findInst $before]
+                set second [$block findInst $after]
+                if {$first eq "NULL" || $second eq "NULL"} continue
+                set cost [expr {[distance $first $head] + [distance $tail $second] - [distance $first $second]}]
+                if {[net_of $first CLK] ne [net_of $head CLK]} {
+                    set cost [expr {$cost + [microns $::chain_leaf_penalty]}]
+                }
+                if {[net_of $second CLK] ne [net_of $tail CLK]} {
+                    set cost [expr {$cost + [microns $::chain_leaf_penalty]}]
+                }
+                if {$best_cost < 0 || $cost < $best_cost} {
+                    set best [list $index $position $second $run]
+                    set best_cost $cost
+                }
             }
         }
     }
     if {$best eq {}} {
-        error "no scan chain on the clock of [$flop getName]"
+        error "no scan chain on the clock of [[lindex $flops 0] getName]"
     }
-    lassign $best index position second
+    lassign $best index position second run
     set shift [net_of $second SCD]
-    connect_pin $flop SCD $shift
-    connect_pin $second SCD [output_net $flop]
-    set chain [linsert [lindex $chains $index] [expr {$position + 1}] [list [$flop getName] [[$flop getMaster] getName] $root]]
+    foreach flop $run {
+        connect_pin $flop SCD $shift
+        set shift [output_net $flop]
+    }
+    connect_pin $second SCD $shift
+    set entries [lmap flop $run { list [$flop getName] [[$flop getMaster] getName] $root }]
+    set chain [linsert [lindex $chains $index] [expr {$position + 1}] {*}$entries]
     return [list [lreplace $chains $index $index $chain] $index [$second getName]]
 }
 
@@ -334,6 +367,130 @@ proc nets_of_cells {names} {
         }
     }
     return [lsort -unique $nets]
+}
+
+# Spare fanout
+# A new cell's input that update_netlist put on the root of a buffered net would push that net past the fanout
+# limit, and repair would then buffer it again. The pin moves instead to the nearest net of the same buffer tree
+# (the root and every net behind its non-inverting buffers) that still has room; a tied pin moves to the nearest
+# tie cell of the same kind with room, and a tie cell left unloaded is removed.
+proc net_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc buffer_tree_nets {net} {
+    # back to the root through non-inverting buffers
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+        set net [net_of $inst A]
+    }
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [net_of $inst X] ne "NULL"} {
+                lappend nets [net_of $inst X]
+            }
+        }
+    }
+    return $nets
+}
+
+proc tie_nets {master} {
+    if {[dict exists $::tie_net_cache $master]} {
+        return [dict get $::tie_net_cache $master]
+    }
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    dict set ::tie_net_cache $master $nets
+    return $nets
+}
+
+proc net_distance {net inst} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+        return -1
+    }
+    return [distance [$driver getInst] $inst]
+}
+
+# Moves the inputs of the named cells to nets with room; returns {pins moved, tie cells removed}
+proc use_spare_fanout {names limit} {
+    set ::tie_net_cache [dict create]
+    set block [ord::get_db_block]
+    set moved 0
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE}} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            lassign [net_source $net] kind source
+            set tie ""
+            if {$kind eq "tie"} {
+                set tie [[net_driver $net] getInst]
+                set candidates [tie_nets $source]
+            } elseif {[net_loads $net] > $limit} {
+                set candidates [buffer_tree_nets $net]
+            } else {
+                continue
+            }
+            set best NULL
+            set best_distance -1
+            foreach candidate $candidates {
+                if {$candidate eq $net || [net_loads $candidate] >= $limit} continue
+                set reach [net_distance $candidate $inst]
+                if {$reach < 0} continue
+                if {$best_distance < 0 || $reach < $best_distance} {
+                    set best $candidate
+                    set best_distance $reach
+                }
+            }
+            if {$best eq "NULL"} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            if {$tie ne "" && [net_loads $net] == 0} {
+                set cached [dict get $::tie_net_cache $source]
+                dict set ::tie_net_cache $source [lsearch -all -inline -not -exact $cached $net]
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+    }
+    return [list $moved $removed]
+}
+
+# Names of nets, and the nets of names that still exist
+proc net_names {nets} {
+    return [lsort -unique [lmap net $nets { $net getName }]]
+}
+
+proc live_nets {names} {
+    set block [ord::get_db_block]
+    return [lmap name $names { set net [$block findNet $name]; expr {$net eq "NULL" ? [continue] : $net} }]
 }
 
 proc destroy_wires {nets} {
