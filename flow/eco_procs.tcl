@@ -372,8 +372,9 @@ proc nets_of_cells {names} {
 # Spare fanout
 # A new cell's input that update_netlist put on the root of a buffered net would push that net past the fanout
 # limit, and repair would then buffer it again. The pin moves instead to the nearest net of the same buffer tree
-# (the root and every net behind its non-inverting buffers) that still has room; a tied pin moves to the nearest
-# tie cell of the same kind with room, and a tie cell left unloaded is removed.
+# (the root and every net behind its non-inverting buffers, but not behind the cell itself, which would close a
+# loop) that still has room. A tied pin moves to the nearest tie cell of the same kind with room, and a tie cell
+# left unloaded is removed.
 proc net_loads {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -384,7 +385,7 @@ proc net_loads {net} {
     return $count
 }
 
-proc buffer_tree_nets {net} {
+proc buffer_tree_nets {net except} {
     # back to the root through non-inverting buffers
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [net_driver $net]
@@ -398,6 +399,7 @@ proc buffer_tree_nets {net} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {$inst eq $except} continue
             if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [net_of $inst X] ne "NULL"} {
                 lappend nets [net_of $inst X]
             }
@@ -452,7 +454,7 @@ proc use_spare_fanout {names limit} {
                 set tie [[net_driver $net] getInst]
                 set candidates [tie_nets $source]
             } elseif {[net_loads $net] > $limit} {
-                set candidates [buffer_tree_nets $net]
+                set candidates [buffer_tree_nets $net $inst]
             } else {
                 continue
             }
