@@ -20,8 +20,9 @@ ECO_BUILD_REAL = $(or $(realpath build),$(error build/ is missing))
 
 # Equivalence of a change's final netlist with its RTL, as the base's chain proves it: the RTL against the change's
 # synthesis, with that synthesis's hints, then the synthesis against the final netlist, register by register.
-# Stages are named from the base's flow folder: $(1) variant, $(2) its flow folder, $(3) its RTL files.
-eco_stage = ../../$(1)
+# A change's stages are named by their path from the project's root, since a path from the base's flow folder
+# leaves the project where build/ is a link: $(1) variant, $(2) its flow folder, $(3) its RTL files.
+eco_stage = $(1)
 eco_proof = $(ECO_BUILD_REAL)/$(patsubst build/%,%,$(1))/equivalence
 
 define eco_equivalence

@@ -5,6 +5,8 @@ read_libraries
 if {$::env(PROOF_STAGE) eq "synth"} {
     read_verilog $synth_netlist
     link_design dbf
+} elseif {[string first / $::env(PROOF_STAGE)] >= 0} {
+    read_db $::env(PROOF_STAGE).odb
 } else {
     read_db $flow_dir/$::env(PROOF_STAGE).odb
 }
