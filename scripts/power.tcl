@@ -42,6 +42,57 @@ if {$slowest > $half_period} {
 }
 puts [format "idle-power   info slowest clock pin transition %.3f ns (%s)" $slowest $slowest_pin]
 
+# Rising edges per second of a one-bit signal of the trace, in the scope given as module names joined by /
+proc vcd_clock_rate {vcd scope name} {
+    set channel [open $vcd r]
+    set unit 1e-9
+    set stack {}
+    set id ""
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^\$timescale\s*(\d+)\s*(s|ms|us|ns|ps|fs)} $line match count suffix]} {
+            set unit [expr {$count * [dict get {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $suffix]}]
+        } elseif {[regexp {^\$scope\s+\S+\s+(\S+)} $line match module]} {
+            lappend stack $module
+        } elseif {[string match {$upscope*} $line]} {
+            set stack [lrange $stack 0 end-1]
+        } elseif {[regexp {^\$var\s+\S+\s+1\s+(\S+)\s+(\S+)} $line match code signal]} {
+            if {$signal eq $name && [join $stack /] eq $scope} {
+                set id $code
+            }
+        } elseif {[string match {$enddefinitions*} $line]} {
+            break
+        }
+    }
+    if {$id eq ""} {
+        close $channel
+        puts "idle-power FAIL cannot run: no one-bit $name under $scope in [file tail $vcd]"
+        exit 1
+    }
+    set rise "1$id"
+    set time 0
+    set first -1
+    set last -1
+    set edges 0
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            set time [string range $line 1 end]
+        } elseif {$line eq $rise} {
+            if {$first < 0} {
+                set first $time
+            }
+            set last $time
+            incr edges
+        }
+    }
+    close $channel
+    if {$edges < 2 || $last <= $first} {
+        puts "idle-power FAIL cannot run: $name has $edges rising edges in [file tail $vcd]"
+        exit 1
+    }
+    return [expr {($edges - 1) / (($last - $first) * $unit)}]
+}
+
 # Every state's activity must cover the design, or its figure means nothing.
 set pin_count [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]
 set results {}
@@ -53,13 +104,13 @@ foreach {state vcd scope} $states {
         puts "idle-power FAIL cannot run: no activity read from $vcd under $scope"
         exit 1
     }
-    # The trace must hold the clock at its period, seen at the first load of the clock port.
-    set root_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] 0]
-    lassign [get_property $root_pin activity] density duty origin
-    set expected [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
-    if {$origin ne "vcd" || abs($density / $expected - 1.0) > 0.01} {
-        puts [format "idle-power FAIL cannot run: %s activity of %s is %.4g per second from %s, not %.4g" \
-            $state [get_full_name $root_pin] $density $origin $expected]
+    # The trace must hold the clock at its period. The power engine takes the clock network's activity from the
+    # constraints whatever the trace says, so the clock port's rising edges are counted in the trace itself.
+    set rate [vcd_clock_rate $vcd $scope clk]
+    set expected [expr {1.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
+    if {abs($rate / $expected - 1.0) > 0.01} {
+        puts [format "idle-power FAIL cannot run: %s trace %s has clk at %.4g rising edges per second, not %.4g" \
+            $state [file tail $vcd] $rate $expected]
         exit 1
     }
 
