@@ -1,135 +1,16 @@
-# Arcachon-DBF sign-off configuration of the late changes: change A on the base (-D variant=eco_a) and change B on A
-# (variant eco). Beside the design, the files, the frozen start and the goal, only the interrupt's crossing differs
-# from dbf.toml.
-include = "signoff/dbf.limits.toml"
-name = "dbf-$variant"
-design = "$root/$variant/design.json"
-# about 120,000 cells: every tool of the sign-off gets three times its usual time
-patience = 3
+# Arcachon-DBF sign-off of the revision with both late changes: change B on change A's final database
+include = "signoff/dbf-late.toml"
+name = "dbf-eco"
 
 [vars]
 variant = "eco"
 root = "build/eco"
-
-[files]
-synth = "$root/$variant/flow/synth/dbf_synth.v"
-def = "$root/$variant/flow/final/dbf_final.def"
-gds = "$root/$variant/flow/final/dbf_final.gds"
 
 # The change may add cells and wires; the pins, outline and clock tree of the database that it started from
 # stay. start.def is that database's DEF, copied by the change's flow step.
 [frozen]
 start = "$root/$variant/flow/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a late change adds logic in free sites and new flip-flops on existing clock leaves"
-
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 250
-
-# The kit's extra DRC rules run on one core each and take over an hour on this die; a release run leaves them
-# out above 10,000 cells as well.
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Register port: request, done level and status bits through two-flop synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.request", "u_regport.done_level", "u_regport.core_reset", "u_regs.irq_*"]
-reason = "the request level goes into clk and the done level back into reg_clk; the sticky CORE_RESET status reaches clk through a synchronizer, and the interrupt reaches reg_clk through one, as the CORE_RESET enable (IRQ_ENABLE bit 1) after change A and as the interrupt level of both status bits after change B (specification, Clocks, resets and modes)"
-
-# Held address, write data and read data, taken once the request or done level is through its synchronizer
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.addr", "u_regport.we", "u_regport.wdata"]
-to = ["u_regs.*"]
-reason = "the host holds address, write flag and data until reg_ack, and clk samples them only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rdata", "u_regs.core_reset_clear"]
-to = ["u_regport.reg_rdata", "u_regport.core_reset"]
-reason = "read data and the CORE_RESET clear are held in clk until the done level has passed its synchronizer into reg_clk"
-
-# The scan chain's tail in functional mode
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_4_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries the tail of chain 4, through its closing lockup latch, only in shift mode; in functional mode nothing reads it"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer in each domain"
-
-# Structure of the final netlist
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch in front of the reg_clk flops at the tail of scan chain 4 (specification, Clocks, resets and modes)"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port is 32 bits wide, and no register has a writable bit above bit 2 (interface, Registers)"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the eight chains stitched after placement"
-
-# Scan port budgets, from the specification (Clocks, resets and modes)
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# In shift mode the functional ports keep their functional budgets
-[[timing.port]]
-name = "in_credit*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 3.7]
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*", "reg_irq"]
-modes = ["shift"]
-input_ns = [0.0, 15.0]
-output_ns = [0.0, 15.0]
+# The new flip-flops are sinks of existing free-running leaves.
+except = ["u_ingress.check*", "u_ingress.row_after_kept*", "u_ingress.row_error*", "u_regs.irq_level*", "u_regs.row_err*"]
+reason = "change B adds logic in free sites and 40 flip-flops on existing clock leaves of dbf_ingress and dbf_regs, at most eight sinks a leaf; no clock cell is added, moved or removed"
