@@ -61,6 +61,7 @@ set runs {}
 foreach name $new_flops {
     set flop [find_inst $name]
     set leaf [join_clock_leaf $flop $spare_leaf_units $leaf_sink_limit $start_sinks]
+    move_to_leaf $flop $leaf
     lappend leaves $leaf
     dict lappend runs [lindex [split $name .] 0] $flop
     puts "change: $name on clock leaf [$leaf getName]"

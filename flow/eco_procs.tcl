@@ -154,6 +154,27 @@ proc join_clock_leaf {flop units limit start_sinks} {
     return $best
 }
 
+# A new flop goes to the middle of its leaf's other sinks before it is legalized. Where the netlist step put it
+# beside its logic, the leaf's wire to it crossed the block and its clock edge broke the clock slew limit.
+proc move_to_leaf {flop net} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $flop || ![$iterm isInputSignal]} continue
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        return
+    }
+    $flop setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $flop setPlacementStatus PLACED
+}
+
 # Clock tree: every cell from the clock ports through buffers, inverters and gates, and the net on each sink
 # pin, as {cells {name master ...} sinks {instance/pin net ...}}
 proc clock_tree_record {ports} {
