@@ -78,8 +78,9 @@ eco-source-%:
 own-checks-base: $(FLOW_DIR)/final/dbf_final.gds $(FLOW_DIR)/final/dbf_final.spef
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_OF="$(call own_checks_of,base,$(FLOW_DIR)/final)"
 
+# After the late changes a spare clock leaf may carry eight sinks instead of six.
 own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_OF="$(call own_checks_of,eco,$(ECO_FINAL))"
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_OF="$(call own_checks_of,eco,$(ECO_FINAL)) CHECK_LEAF_LIMIT=8"
 
 own-checks:
 	@passed=0; failed=0; \

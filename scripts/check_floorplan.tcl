@@ -546,6 +546,10 @@ foreach inst $cells {
         break
     }
 }
+# A late change may fill a leaf up to the cells' fanout limit of 8 (CHECK_LEAF_LIMIT on its final layout).
+if {[info exists ::env(CHECK_LEAF_LIMIT)]} {
+    set spare_leaf_limit $::env(CHECK_LEAF_LIMIT)
+}
 set leaf_text {}
 set leaf_over {}
 foreach unit $spare_leaf_units {
