@@ -77,6 +77,16 @@ proc is_clock_leaf {net} {
     return [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]
 }
 
+# A net that clocks gates sits above the gated branches, so a flop on it would be clocked early
+proc drives_clock_gates {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The gate or port behind a chain of clock buffers
 proc clock_origin {net} {
     while 1 {
@@ -112,7 +122,7 @@ proc clock_sink_counts {} {
 # A leaf may take a new flop if it serves the units named and stays within the limit, or if the change took off
 # it at least as many flops as it gives it, as when a register is renamed.
 proc leaf_takes {net units limit start_sinks {adding 0}} {
-    if {![is_clock_leaf $net]} {
+    if {![is_clock_leaf $net] || [drives_clock_gates $net]} {
         return 0
     }
     set sinks [expr {[clock_sinks $net] + $adding}]
