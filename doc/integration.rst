@@ -10,8 +10,9 @@ clock, reset, time and test it. Measured figures name the run record in
 ``runs/`` that they come from, and positions, lengths and layers are read
 from the views that ``make views`` writes from the final database.
 
-This revision is not signed off. The open items at the end apply to every
-view handed over.
+Neither revision is signed off (README, Status): sign-off passes every
+check but the items in the table at the end, which apply to every view
+handed over.
 
 Supplies and layers
 -------------------
@@ -62,16 +63,17 @@ the chip add up.
      - Share of the 3% limit left to the chip
      - Run
    * - VDD
-     - 1.04 mV (0.09%)
-     - 2.91% (34.9 mV at 1.20 V)
-     - signoff-1 (ir)
+     - 1.51 mV (0.126%)
+     - 2.87% (34.5 mV at 1.20 V)
+     - release-1 (ir)
    * - VSS
-     - 1.23 mV (0.10%)
-     - 2.90% (34.7 mV at 1.20 V)
-     - signoff-1 (ir)
+     - 1.23 mV (0.102%)
+     - 2.90% (34.8 mV at 1.20 V)
+     - release-1 (ir)
 
-The block's figure was measured on the first routed layout, fed over all
-29 strap pins of each net with ideal supplies and no package model. The
+The block's figure was measured on the final layout of the base revision,
+fed over all 29 strap pins of each net with ideal supplies and no package
+model. The
 chip must therefore keep the drop from its supply to each of the block's
 straps under the share above, and it should repeat the analysis with the
 block's current in its own grid.
@@ -141,9 +143,14 @@ insertion delay of each tree at each corner is given in the timing models
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins),
 and the chip's tree must allow for it on the registers that talk to the
 block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
-skew at every corner. In shift mode, where both pins see the same edge, the
-``reg_clk`` flip-flops are clocked about 2 ns before the core clock's mean
-arrival (signoff-1).
+skew at every corner. On the base's final layout the ``clk`` tree measures
+2.728 ns of insertion and 0.459 ns of skew at the slow corner, 1.728 and
+0.271 ns at the typical one and 1.158 and 0.163 ns at the fast one, each
+with its corner's parasitics (release-1, own clock report). The mean
+arrival at the port registers is 2.477 ns at the slow corner. In shift
+mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
+clocked about 2.1 ns before the core clock's mean arrival (0.419 against
+2.477 ns at the slow corner, release-1).
 
 Resets
 ------
@@ -244,9 +251,8 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 ``reg_rst_n`` are bounded by one core cycle (7.407 ns) from the pin to the
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
-final layout sign-off passed hold in both modes at every corner, the chain
-outputs included, and its only timing miss is setup inside the block at the
-slow corner (signoff-2).
+final layout of each revision sign-off passed setup and hold in both modes
+at every corner, the chain outputs included (release-1).
 
 Scan
 ----
@@ -271,10 +277,12 @@ placement, with no inversion along any chain. Each chain runs from
      - 2,420
      - none
 
-That is 19,365 scan flip-flops in all. The lengths were traced by
+That is 19,365 scan flip-flops in all. With both late changes chain 2 has
+2,461. The lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
-the final database, and the routed netlist shifts through all eight chains
-in simulation (route-1). Latches hold no shift cycle of their own, so
+the final database, and the routed netlist of each revision shifts through
+all eight chains in simulation (runs/release-1.rst, and runs/eco-3.rst for the
+layout of change B that is handed over). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
 The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
@@ -303,15 +311,18 @@ port, so the abstract and the pin positions stay the same.
      - What it does
      - State
    * - A
-     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair.
+     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 4 cells.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. It adds 389 cells, over the limit of 250 (runs/eco-3.rst), among them 40 flip-flops, all in chain 2.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
-with both changes. Until both are approved the chip should use the base
-revision's views.
+with both changes. Until both changes are approved the chip should use the
+base revision's views. With change B the CORE_RESET interrupt takes the same path through
+``clk`` as ROW_ERR, so ``reg_irq`` falls up to four ``reg_clk`` cycles later
+after CORE_RESET is cleared (the interface document in change B's patch,
+Late changes).
 
 Views
 -----
@@ -358,30 +369,24 @@ Open items and limits
    * - Item
      - State
      - Run
-   * - Setup at the slow corner
-     - -0.261 ns on 66 of 40,663 endpoints (line-buffer write data, inside the block), so the block does not yet make 135 MHz at 1.08 V and 125 C. Hold is met. The slow timing model carries the miss in its minimum period for ``clk``.
-     - signoff-2
-   * - DRC and LVS
-     - not finished, because the run was stopped before either reported
-     - signoff-1
-   * - Routing check of sign-off on the final layout
-     - had not reported, and the router's own check found no marker
-     - signoff-2
-   * - Static IR drop
-     - measured on the first routed layout only, with ideal supplies and no package model
-     - signoff-1
-   * - Equivalence of the final netlist with the RTL
-     - the proof ended without an answer, while the first routed layout was proved equal
-     - signoff-1 (equiv, rtl)
-   * - Idle power
-     - not measured on the final layout
-     - 
-   * - Cell count
-     - 111,680 cells without buffers and ties, against 96,000
-     - signoff-1 (size)
    * - Mutants caught by the testbench
-     - 83% of the general draw, against 85%
-     - mutants-1
+     - 25 of 30 of the general draw (83.3%), against 85%, in both revisions. The five survivors change no port in specified use: two keep the idle datapath's clock running and one enables an idle SRAM, which costs only power.
+     - release-1, mutants-2
+   * - Change B's size
+     - 389 cells added, against 250 for a late change
+     - eco-3
+   * - Revision with both changes
+     - Its whole sign-off in release-1 failed the clock slew at the typical corner on 20 of change B's flip-flops, and its clock skew was over the limit in the own clock report. The layout handed over puts them beside free-running leaves that clock no gate; the checks that eco-3 lists passed on it, but it has not had a whole sign-off run.
+     - release-1, eco-3
+   * - Utilization
+     - 50.3% of the core outside the macros on the final layout (50.4% with both changes), against the floorplan's 46% +- 4. The outline is the specification's and is not affected.
+     - route-3
+   * - DRC
+     - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
+     - release-1
+   * - Static IR drop
+     - with ideal supplies on every strap pin and no package model
+     - release-1
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 
@@ -390,9 +395,6 @@ Open items and limits
      - 
    * - Supply connection at the chip
      - not tried, with the straps on the top metal and every layer closed over the outline in the abstract
-     - 
-   * - Views of the revision with both changes
-     - not built yet, because its final database is still being made
      - 
    * - Fast corner
      - the kit characterizes the SRAMs at -55 C and the cells at -40 C, and both views are used together, as sign-off does

@@ -90,3 +90,63 @@ record below that names its commit.
      - +0.029 (sign-off, func fast)
      - 0
      - 0 in the router's own check
+   * - `route-3 <route-3.rst>`_ run E
+     - global route, with tie cells shared after global placement (dropped)
+     - 
+     - 4,079,661 after the clock repair, macros included (4,066,053 in run B)
+     - 
+     - 
+     - 
+     - 1 track on Metal2
+     - not routed
+   * - `eco-2 <eco-2.rst>`_ change A
+     - change A on the base's final database (commit 0cd13f4 and later)
+     - 4 added, 1 removed
+     - 
+     - +2.407 on the scheduler loop (flow, slow)
+     - 
+     - 
+     - 0
+     - 0 router markers, 0 antenna violations
+   * - `eco-2 <eco-2.rst>`_ change B
+     - change B on change A's final database
+     - 361 added, 2 removed (limit 250)
+     - 2,586,699 (50.4%)
+     - +0.174 through the change (flow, slow)
+     - 
+     - +0.129 through the change (flow)
+     - 0
+     - 0 router markers, 0 antenna violations
+   * - `release-1 <release-1.rst>`_ base
+     - ``make signoff`` on commit dc3816c: SIGNOFF OPEN (mutants)
+     - 111,680 logic cells
+     - 2,581,184 (50.3%)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-1 <release-1.rst>`_ both changes
+     - whole sign-off stopped by the memory limit after 3,289 s; clocks failed
+     - 361 added by change B
+     - 2,586,699 (50.4%)
+     - passed (value not kept)
+     - 0
+     - passed
+     - 0
+     - not reported
+   * - `eco-3 <eco-3.rst>`_
+     - change B with its flops beside free-running leaves (commit 4b1524c)
+     - 389 added by change B
+     - 2,587,135 (50.4%)
+     - +0.133 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off)
+     - 4 gcell edges over the adjusted capacity, with free tracks
+     - 0 router markers; sign-off's decks not run
+
+Records of runs that checked function, equivalence or the decks rather than
+a layout: `bench-1 <bench-1.rst>`_, `coverage-1 <coverage-1.rst>`_,
+`mutants-1 <mutants-1.rst>`_, `mutants-2 <mutants-2.rst>`_,
+`checks-1 <checks-1.rst>`_, `equiv-1 <equiv-1.rst>`_, `decks-1 <decks-1.rst>`_,
+`eco-1 <eco-1.rst>`_ and `eco-bench-1 <eco-bench-1.rst>`_.

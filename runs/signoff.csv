@@ -1,0 +1,18 @@
+name,figure,value
+dbf,bench_cycles_per_pair,77
+dbf,bench_idle_end_ns,236593
+dbf,bench_idle_start_ns,229185
+dbf,cell_area_um2,2.58118e+06
+dbf,core_area_um2,6.63426e+06
+dbf,core_aspect_ratio,1.39947
+dbf,die_area_um2,6.74772e+06
+dbf,excepted_endpoints,1212
+dbf,exceptions,18
+dbf,hold_slack_ns,0.029016
+dbf,max_delays_ns,47.407
+dbf,period_ns,7.407
+dbf,power_mw,192.049
+dbf,setup_slack_ns,0.208445
+dbf,synth_cells,122292
+dbf,timed_endpoints,80786
+dbf,wire_length_um,1.45091e+07
