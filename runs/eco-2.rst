@@ -148,7 +148,7 @@ The frozen check counts the 40 new flops as clock-tree changes, so
 that matches no change fails the check, which it did on change A
 (``fail listed: 5 frozen.except names that match no change``), so each
 change now has a configuration of its own (``dbf-eco_a.toml``,
-``dbf-eco.toml``) over the shared ``dbf-late.toml``. With that the frozen
+``dbf-eco.toml``) over the common ``dbf-late.toml``. With that the frozen
 check passed on both (5 of 5 for A, 6 of 6 for B). The whole runs are in
 runs/release-1.rst.
 

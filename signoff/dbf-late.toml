@@ -1,4 +1,4 @@
-# Arcachon-DBF sign-off settings shared by the late changes' configurations (dbf-eco_a.toml for change A on the base,
+# Arcachon-DBF sign-off settings common to the late changes' configurations (dbf-eco_a.toml for change A on the base,
 # dbf-eco.toml for change B on A). Beside the design, the files, the frozen start and the goal, only the interrupt's
 # crossing differs from dbf.toml.
 include = "signoff/dbf.limits.toml"
