@@ -70,7 +70,7 @@ signoff-base: $(FLOW_DIR)/final/dbf_final.gds $(FLOW_DIR)/final/dbf_final.spef
 
 signoff-eco_a signoff-eco: signoff-%: eco-source-eco_a eco-source-%
 	$(MAKE) --no-print-directory eco VARIANT=$*
-	$(SIGNOFF) run signoff/dbf-$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/dbf-$*
+	$(SIGNOFF) run signoff/dbf-$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/dbf-$* $(SIGNOFF_ARGS)
 
 eco-source-%:
 	$(MAKE) --no-print-directory eco-source VARIANT=$*
