@@ -65,11 +65,11 @@ the chip add up.
    * - VDD
      - 1.51 mV (0.126%)
      - 2.87% (34.5 mV at 1.20 V)
-     - release-1 (ir)
+     - release-2 (ir)
    * - VSS
      - 1.23 mV (0.102%)
      - 2.90% (34.8 mV at 1.20 V)
-     - release-1 (ir)
+     - release-2 (ir)
 
 The block's figure was measured on the final layout of the base revision,
 fed over all 29 strap pins of each net with ideal supplies and no package
@@ -146,11 +146,13 @@ block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
 skew at every corner. On the base's final layout the ``clk`` tree measures
 2.728 ns of insertion and 0.459 ns of skew at the slow corner, 1.728 and
 0.271 ns at the typical one and 1.158 and 0.163 ns at the fast one, each
-with its corner's parasitics (release-1, own clock report). The mean
+with its corner's parasitics (release-2, own clock report); with both
+late changes it measures 2.728 and 0.459 ns, 1.729 and 0.271 ns, and 1.162
+and 0.167 ns. The mean
 arrival at the port registers is 2.477 ns at the slow corner. In shift
 mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
 clocked about 2.1 ns before the core clock's mean arrival (0.419 against
-2.477 ns at the slow corner, release-1).
+2.477 ns at the slow corner, release-2).
 
 Resets
 ------
@@ -252,7 +254,7 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
 final layout of each revision sign-off passed setup and hold in both modes
-at every corner, the chain outputs included (release-1).
+at every corner, the chain outputs included (release-2).
 
 Scan
 ----
@@ -281,8 +283,7 @@ That is 19,365 scan flip-flops in all. With both late changes chain 2 has
 2,461. The lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
 the final database, and the routed netlist of each revision shifts through
-all eight chains in simulation (runs/release-1.rst, and runs/eco-3.rst for the
-layout of change B that is handed over). Latches hold no shift cycle of their own, so
+all eight chains in simulation (runs/release-2.rst). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
 The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
@@ -314,7 +315,7 @@ port, so the abstract and the pin positions stay the same.
      - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 4 cells.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. It adds 389 cells, over the limit of 250 (runs/eco-3.rst), among them 40 flip-flops, all in chain 2.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. It adds 389 cells, over the limit of 250 (release-2), among them 40 flip-flops, all in chain 2.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
@@ -371,22 +372,22 @@ Open items and limits
      - Run
    * - Mutants caught by the testbench
      - 25 of 30 of the general draw (83.3%), against 85%, in both revisions. The five survivors change no port in specified use: two keep the idle datapath's clock running and one enables an idle SRAM, which costs only power.
-     - release-1, mutants-2
+     - release-2, mutants-2
    * - Change B's size
      - 389 cells added, against 250 for a late change
-     - eco-3
-   * - Revision with both changes
-     - Its whole sign-off in release-1 failed the clock slew at the typical corner on 20 of change B's flip-flops, and its clock skew was over the limit in the own clock report. The layout handed over puts them beside free-running leaves that clock no gate; the checks that eco-3 lists passed on it, but it has not had a whole sign-off run.
-     - release-1, eco-3
+     - release-2, eco-3
+   * - Sign-off verdicts
+     - SIGNOFF OPEN for both revisions: every check passed but the items above (mutants; change B's size for the revision with both changes)
+     - release-2
    * - Utilization
      - 50.3% of the core outside the macros on the final layout (50.4% with both changes), against the floorplan's 46% +- 4. The outline is the specification's and is not affected.
      - route-3
    * - DRC
      - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
-     - release-1
+     - release-2
    * - Static IR drop
      - with ideal supplies on every strap pin and no package model
-     - release-1
+     - release-2
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 

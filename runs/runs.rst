@@ -144,6 +144,24 @@ record below that names its commit.
      - +0.029 (sign-off)
      - 4 gcell edges over the adjusted capacity, with free tracks
      - 0 router markers; sign-off's decks not run
+   * - `release-2 <release-2.rst>`_ base
+     - ``make signoff`` on commit 2ae18e6 from an empty build folder: SIGNOFF OPEN (mutants)
+     - 111,680 logic cells
+     - 2,581,184 (50.3%)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-2 <release-2.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (mutants, change B's cell count)
+     - 389 added by change B (4 by change A)
+     - 2,587,135 (50.4%)
+     - +0.133 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - 4 gcell edges over the adjusted capacity, with free tracks (the stage's log, as eco-3)
+     - DRC and LVS clean, 0 routing violations
 
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `coverage-1 <coverage-1.rst>`_,
