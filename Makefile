@@ -93,7 +93,22 @@ own-checks:
 	test $$failed -eq 0
 
 # Everything CI runs; each step is tried, and the summary line counts them
-CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault
+CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault eco-source-fault eco-bench
+
+# Bench of each late change on its patched sources; a copy that lacks its change fails its own bench
+.PHONY: eco-bench
+
+eco-bench:
+	@failed=0; \
+	for variant in eco_a eco; do \
+	  if $(MAKE) --no-print-directory eco-source VARIANT=$$variant; then \
+	    $(SIGNOFF) run signoff/dbf-$$variant.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+	      --out build/signoff/$$variant-function || failed=1; \
+	  else \
+	    echo "eco-bench: the sources of $$variant were not built"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 ci:
 	@passed=0; failed=0; \
