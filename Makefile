@@ -44,14 +44,14 @@ early: $(FLOW_DIR)/6_detail_place.def
 # layout is built on the way, and make signoff-eco_a signs it off alone).
 # Each command and check is tried, and the summary line counts them; make fails if any fails.
 OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops gated-flops-fault \
-	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault
+	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault idle-state idle-state-fault
 ECO_FINAL := build/eco/eco/flow/final
 
 # Own checks of one revision: $(1) label, $(2) final folder
 own_checks_of = CHECK_DEF=$(2)/dbf_final.def CHECK_NETLIST=$(2)/dbf_final.v NETLIST=$(2)/dbf_final.v \
 	CHECK_SPEF=$(2)/dbf_final.spef CHECK_SPEF_SLOW=$(2)/dbf_final_slow.spef CHECK_SPEF_FAST=$(2)/dbf_final_fast.spef \
 	CHECKS_DIR=build/checks/$(1) NETSIM_DIR=build/netsim/$(1) ROUTE_CHECK_DB=$(2)/dbf_final.odb \
-	ROUTE_CHECK_DIR=build/checks/$(1)/route
+	ROUTE_CHECK_DIR=build/checks/$(1)/route IDLE_DESIGN=$(if $(filter base,$(1)),design.json,build/eco/$(1)/design.json)
 
 .PHONY: signoff signoff-base signoff-eco_a signoff-eco own-checks-base own-checks-eco
 
