@@ -150,3 +150,38 @@ idle-power: $(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd
 # Its wires no longer match the extraction, so its parasitics are estimated from placement.
 idle-power-fault: $(POWER_DIR)/full.vcd $(POWER_DIR)/fault_idle.vcd $(CHECKS_DIR)/fault/bypass.def
 	$(call run_fault,idle-power,$(CHECKS_DIR)/fault/idle-power.log,$(call power_check,$(CHECKS_DIR)/fault/bypass.def,,$(POWER_DIR)/fault_idle.vcd),of full load)
+
+# Idle state on the RTL: bench runs with tb/dbf_idle_check.sv bound into the design. IDLE_DESIGN names the
+# revision's design.json, whose RTL, bench and cases are simulated; the checker is always this one.
+IDLE_DESIGN ?= design.json
+IDLE_RUNS ?= small regs core_reset core_change
+IDLE_DIR = $(CHECKS_DIR)/idle-state
+
+.PHONY: idle-state idle-state-fault
+
+# Bench runs: $(1) folder, $(2) more files and plusargs. Each run goes in the folder, where the bench finds
+# its cases under tests/cases.
+define idle_state
+rm -rf $(1) && mkdir -p $(1); \
+	top=$$($(PYTHON) scripts/design_sources.py $(IDLE_DESIGN) $(1) 2> $(1)/sources.log) \
+	  || { cat $(1)/sources.log; echo "idle-state FAIL: cannot run: no sources from $(IDLE_DESIGN)"; exit 1; }; \
+	start=$$(date +%s); \
+	for run in $(IDLE_RUNS); do \
+	  ( cd $(1) && timeout $(NETSIM_TIMEOUT) $(POPPY) sim $(NETSIM_MODELS) -f sources.f $(CURDIR)/tb/dbf_idle_check.sv \
+	    $(2) -nospecify --top $$top --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) +test=$$run \
+	    > $$run.log 2>&1; echo $$? > $$run.status ); \
+	done; \
+	$(PYTHON) scripts/idle_state_summary.py $(1) $$(( $$(date +%s) - start )) $(IDLE_RUNS)
+endef
+
+idle-state:
+	$(call run_check,idle-state,$(IDLE_DIR)/idle-state.log,( $(call idle_state,$(IDLE_DIR)/runs) ))
+
+# The check must fail with line-buffer macro 11's A_MEN held high and with the root gate's enable held high
+IDLE_FAULT_FILE = $(CURDIR)/tb/dbf_idle_fault.sv
+
+idle-state-fault:
+	$(call run_fault,idle-state,$(IDLE_DIR)/fault/line_enable.log,( $(call idle_state,$(IDLE_DIR)/fault/line_enable, \
+		$(IDLE_FAULT_FILE) +idle_fault=line_enable) ),first u_lb_ram.g_row\[11\].u_sram.A_MEN high)
+	$(call run_fault,idle-state,$(IDLE_DIR)/fault/root_enable.log,( $(call idle_state,$(IDLE_DIR)/fault/root_enable, \
+		$(IDLE_FAULT_FILE) +idle_fault=root_enable) ),first u_datapath_gate.u_cell.GATE high)
