@@ -15,6 +15,14 @@ define eco_synthesis
 $(1)/dbf_synth.v: GATESYN := taskset --cpu-list $(ECO_CPUS) $(GATESYN)
 endef
 
+# The logic that a change adds, synthesized alone: $(1) output folder, $(2) top module, $(3) constraints,
+# $(4) RTL files
+define run_change_synthesis
+	taskset --cpu-list $(ECO_CPUS) $(GATESYN) tools/eco_change_synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
+		|| { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers" $(1)/results.rpt
+endef
+
 # The checker refuses paths through links, and build/ may be one.
 ECO_BUILD_REAL = $(or $(realpath build),$(error build/ is missing))
 
