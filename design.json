@@ -69,7 +69,7 @@
       "+test=regs",
       "+test=core_change",
       "+test=mixed",
-      "+test=small"
+      "+test=reference_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -123,7 +123,7 @@ Clocks
      - Shift mode
      - Drives
    * - ``clk``
-     - 135 MHz (7.407 ns)
+     - up to 135 MHz (7.407 ns), 27 MHz with the PLL bypassed, at any phase to ``reg_clk``
      - 25 MHz (40 ns)
      - everything except the register port
    * - ``reg_clk``
@@ -315,15 +315,15 @@ port, so the abstract and the pin positions stay the same.
      - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 4 cells.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. It adds 389 cells, over the limit of 250 (release-2), among them 40 flip-flops, all in chain 2.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 268 cells, over the limit of 250 (eco-4), among them 30 flip-flops: 28 in chain 2 and the interrupt's two-flop synchronizer in chain 4.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
 with both changes. Until both changes are approved the chip should use the
-base revision's views. With change B the CORE_RESET interrupt takes the same path through
-``clk`` as ROW_ERR, so ``reg_irq`` falls up to four ``reg_clk`` cycles later
-after CORE_RESET is cleared (the interface document in change B's patch,
-Late changes).
+base revision's views. With change B the CORE_RESET interrupt keeps its
+path and timing, and ROW_ERR reaches ``reg_irq`` through a synchronizer of
+its own within one ``clk`` cycle and four ``reg_clk`` cycles (the interface
+document in change B's patch, Registers).
 
 Views
 -----
@@ -374,8 +374,8 @@ Open items and limits
      - 25 of 30 of the general draw (83.3%), against 85%, in both revisions. The five survivors change no port in specified use: two keep the idle datapath's clock running and one enables an idle SRAM, which costs only power.
      - release-2, mutants-2
    * - Change B's size
-     - 389 cells added, against 250 for a late change
-     - release-2, eco-3
+     - 268 cells added, against 250 for a late change (389 in release-2)
+     - eco-4
    * - Sign-off verdicts
      - SIGNOFF OPEN for both revisions: every check passed but the items above (mutants; change B's size for the revision with both changes)
      - release-2

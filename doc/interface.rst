@@ -27,7 +27,7 @@ the ``reg_clk`` domain through no logic other than a register select.
      - in
      - 1
      - 
-     - core clock, 135 MHz (7.407 ns)
+     - core clock, up to 135 MHz (7.407 ns)
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +37,7 @@ the ``reg_clk`` domain through no logic other than a register select.
      - in
      - 1
      - 
-     - register port clock, 27 MHz, asynchronous to ``clk``
+     - register port clock, 27 MHz (37.037 ns), asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -162,6 +162,13 @@ the ``reg_clk`` domain through no logic other than a register select.
 ``test_mode`` and ``scan_en`` must be held at 0 in functional use. In the
 RTL the scan outputs are tied low, and the chains are stitched after
 placement.
+
+``clk`` can run at any rate up to 135 MHz. A chip starts with its PLL
+bypassed, and ``clk`` then runs at the 27 MHz video reference, the rate of
+``reg_clk``, at any phase to it. The two clocks are asynchronous at every
+rate. Everything at the ``clk`` ports is counted in ``clk`` cycles, the
+register port's latency in cycles of both clocks, and reset pulse widths in
+time.
 
 Picture and pair geometry
 -------------------------
@@ -384,9 +391,13 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 valid and holds them until ``reg_ack`` rises. The block performs the access
 once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host
 then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_rdata``
-holds the read value until the next read completes. An access takes about
-three ``reg_clk`` cycles each way, because the request and the acknowledge are
-synchronized into the other clock domain.
+holds the read value until the next read completes. The request and the
+acknowledge are each synchronized into the other clock domain, so an access
+is counted in cycles of both clocks. A host that raises ``reg_req`` at a
+``reg_clk`` edge sees ``reg_ack`` high about four ``reg_clk`` cycles and four
+``clk`` cycles later, which is the fifth edge with ``clk`` at 135 MHz and the
+eighth or ninth with ``clk`` at the reference rate. ``reg_ack`` falls at the
+first ``reg_clk`` edge after ``reg_req`` falls.
 
 Registers
 ~~~~~~~~~
@@ -468,6 +479,10 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
+A reset pulse is counted in time, not in clock cycles, because no clock edge
+is needed while the reset is low and each synchronizer holds its domain for
+two more edges after the release. A pulse of 10 ns or more is enough at any
+``clk`` rate.
 
 ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
 was being received), all slots, the scheduler's counters, the datapath, the

@@ -352,13 +352,26 @@ Clocks, resets and modes
      - Period (shift)
      - Domain
    * - ``clk``
-     - 7.407 ns
+     - 7.407 ns or longer
      - 40 ns
      - everything except the register port
    * - ``reg_clk``
      - 37.037 ns
      - 40 ns
      - register port handshake and CORE_RESET
+
+In functional mode ``clk`` can run at any rate up to 135 MHz. A chip that
+carries the block starts with its PLL bypassed, and ``clk`` then runs at the
+27 MHz video reference, the rate of ``reg_clk``, at any phase to it, with a
+fifth of the throughput. The two clocks are asynchronous at every rate. The
+block counts everything in ``clk`` cycles except the register port, whose
+latency is counted in cycles of both clocks (interface, Four-phase
+handshake), and reset pulse widths are counted in time (interface, Resets).
+The testbench's watchdog counts ``clk`` cycles (20,000 without egress
+progress, and a budget for each case), so at the reference rate it waits
+five times as long in time, and its register time-out counts 64 ``reg_clk``
+cycles. Its ``reference_clock`` run drives ``clk`` at 37.2 ns, so that the
+phase to ``reg_clk`` walks through the run.
 
 In shift mode both clock ports carry the tester's 25 MHz shift clock and are
 timed together; the ``reg_clk`` flip-flops sit at the tail of chain 4 between
@@ -401,13 +414,20 @@ SRAM enables off.
 
 A reset synchronizer releases its domain at the second rising clock edge
 after its input rises. After ``reg_rst_n`` the ``clk`` side of the handshake
-is therefore free within two ``clk`` cycles, more than a ``reg_clk`` cycle
-before the ``reg_clk`` side can pass a new request, so a request made in the
-first ``reg_clk`` cycle after the release is served normally. While
-``reg_rst_n`` is low the ``clk`` side is held too, and a write whose request
-has entered the ``clk`` synchronizer but has not yet been done when
-``reg_rst_n`` falls is dropped. The interface allows either outcome for a
-write that the reset interrupts.
+is therefore free within two ``clk`` cycles. At 135 MHz that is more than a
+``reg_clk`` cycle before the ``reg_clk`` side can pass a new request, and at
+the reference rate it is about the same time. The request is a level, so the
+``clk`` side takes it at its first edge after its own release either way,
+and a request made in the first ``reg_clk`` cycle after the release is served
+normally at any rate. While ``reg_rst_n`` is low the ``clk`` side is held
+too, and a write whose request has entered the ``clk`` synchronizer but has
+not yet been done when ``reg_rst_n`` falls is dropped. The interface allows
+either outcome for a write that the reset interrupts. Holding the ``clk``
+side also clears the done level of the interrupted access at once. Left to
+itself the level would fall only three ``clk`` cycles after the reset has
+cleared the request, which at the reference rate can outlast a short
+``reg_rst_n`` pulse, and the next request would then be acknowledged with
+the interrupted access's read data.
 
 The register port passes a request as a level: ``reg_req`` is synchronized
 into ``clk``, the access is done once on its rising edge, and a done level is
@@ -567,7 +587,11 @@ are the same whether its clock runs or not, and an SRAM enable with neither
 a read nor a write changes nothing in the macro. The testbench sees only the
 ports and cannot check the idle state. The idle-power check on the layout
 (``make idle-power``) measures the standard-cell power that the state leaves,
-and its fault input bypasses the root gate. No check covers the SRAM enables.
+and its fault input bypasses the root gate. The idle-state check
+(``make idle-state``) repeats four of the testbench's runs on the RTL with a
+checker bound into the design. In every cycle in which the datapath is idle,
+judged from the units' state and not from the root gate's enable, it fails on
+an open gate or on any of the SRAM enables above.
 
 Late changes
 ------------

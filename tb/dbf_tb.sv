@@ -15,6 +15,16 @@ module dbf_tb;
   localparam real REG_PHASE = 3.3;
   localparam real CUT_OFFSETS [11] = '{12.0, 38.5, 43.0, 47.5, 52.0, 56.5, 61.0, 90.0, 125.0, 160.0, 230.0};
 
+  // Reference clock run: clk a little slower than reg_clk, so that the phase walks, and reset pulses timed
+  // from reg_req across a whole access
+  localparam real REFERENCE_PERIOD = 37.2;
+  localparam real CORE_CUT_OFFSETS [8] = '{6.0, 58.0, 109.0, 161.0, 214.0, 266.0, 317.0, 371.0};
+  localparam real CORE_CUT_WIDTHS [8] = '{10.0, 170.0, 23.0, 61.0, 14.0, 118.0, 37.0, 80.0};
+  localparam int REG_CUTS = 32;
+  localparam real REG_CUT_FIRST = 20.0;
+  localparam real REG_CUT_STEP = 12.0;
+  localparam real REG_CUT_WIDTHS [7] = '{10.0, 27.0, 14.0, 41.0, 19.0, 66.0, 110.0};
+
   localparam int CTRL = 0;
   localparam int STATUS = 1;
   localparam int IRQ_ENABLE = 2;
@@ -196,9 +206,13 @@ module dbf_tb;
   endfunction
 
   // clocks
+  // The reference clock run keeps its own period, because sign-off adds the stated one to every run.
   initial begin
+    string name;
     clk = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("test=%s", name) && name == "reference_clock")
+      period_ns = REFERENCE_PERIOD;
     if (period_ns < 1.0 || period_ns > 100.0)
       finish_fail($sformatf("period_ns %f out of range", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -1262,6 +1276,174 @@ module dbf_tb;
     finish_case(pairs_first + case_pairs);
   endtask
 
+  // rst_n across a register request
+  // The host holds the request through the pulse. A request acknowledged before rst_n fell was done before
+  // the reset; any other is served once after the release and sees the registers as rst_n left them.
+  task automatic cut_by_core_reset(input int k, inout string outcomes);
+    logic [31:0] value;
+    string kind;
+    bit write;
+    bit acked;
+    write = (k % 2) == 0;
+    kind = "read";
+    if (write)
+      kind = "write";
+    reg_write(CTRL, 32'h2);
+    reg_write(IRQ_ENABLE, 32'h6);
+    acked = 0;
+    fork
+      reg_access(write, write ? IRQ_ENABLE : CTRL, 32'h4, value);
+      begin
+        @(posedge reg_req);
+        #(CORE_CUT_OFFSETS[k]);
+        acked = (acks_this_request != 0);
+        rst_n = 0;
+        clear_link();
+        #(CORE_CUT_WIDTHS[k]);
+        rst_n = 1;
+      end
+    join
+    if (!write && value !== (acked ? 32'h2 : 32'h0))
+      report_error($sformatf("CTRL read %08h, cut by a %0.1f ns rst_n %0.1f ns after reg_req, expected %08h",
+                             value, CORE_CUT_WIDTHS[k], CORE_CUT_OFFSETS[k], acked ? 32'h2 : 32'h0));
+    reg_expect(IRQ_ENABLE, '1, (write && !acked) ? 32'h4 : 32'h0,
+               $sformatf("IRQ_ENABLE after a %s cut by rst_n %0.1f ns after reg_req", kind, CORE_CUT_OFFSETS[k]));
+    reg_expect(CTRL, '1, 32'h0, "CTRL after rst_n");
+    outcomes = {outcomes, acked ? " before" : " after"};
+
+    // request in the first reg_clk cycle after a release
+    @(posedge reg_clk);
+    #(4.0 + 4.3 * k);
+    rst_n = 0;
+    clear_link();
+    #(CORE_CUT_WIDTHS[$size(CORE_CUT_WIDTHS) - 1 - k]);
+    rst_n = 1;
+    reg_expect(STATUS, '1, 32'h3, "STATUS in the first reg_clk cycle after rst_n");
+    reg_expect(PAIR_COUNT, '1, 32'h0, "PAIR_COUNT after rst_n");
+  endtask
+
+  // reg_rst_n across a register request, in mid-traffic
+  // Most requests are writes that the host drops with the pulse, each followed in the first reg_clk cycle
+  // by a read of another register, which must not be answered from the cut write. Every fourth request is
+  // a read that the host holds through the pulse.
+  task automatic cut_by_register_reset(input int k, input logic [31:0] control, inout logic [31:0] enables,
+                                       inout string outcomes);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] first_expected;
+    int first_address;
+    real offset;
+    real width;
+    bit acked;
+    offset = REG_CUT_FIRST + REG_CUT_STEP * k;
+    width = REG_CUT_WIDTHS[k % $size(REG_CUT_WIDTHS)];
+    if (words_pending == 0)
+      report_error($sformatf("pixel traffic of case %s had ended before reg_rst_n cut %0d", case_name, k));
+
+    // read held through the pulse
+    if (k % 4 == 3) begin
+      fork
+        reg_read(CTRL, value);
+        begin
+          @(posedge reg_req);
+          #(offset);
+          reg_rst_n = 0;
+          #(width);
+          reg_rst_n = 1;
+        end
+      join
+      if (value !== control)
+        report_error($sformatf("CTRL read %08h, held through a %0.1f ns reg_rst_n %0.1f ns after reg_req, expected %08h",
+                               value, width, offset, control));
+      outcomes = {outcomes, " held"};
+      return;
+    end
+
+    // write dropped with the pulse
+    written = enables ^ 32'h4;
+    @(posedge reg_clk);
+    reg_req <= 1;
+    reg_we <= 1;
+    reg_addr <= 6'(IRQ_ENABLE);
+    reg_wdata <= written;
+    #(offset);
+    acked = (acks_this_request != 0) && reg_req;
+    reg_rst_n = 0;
+    reg_req = 0;
+    #(width);
+    reg_rst_n = 1;
+    first_address = (k % 2 == 0) ? VERSION : CTRL;
+    first_expected = (k % 2 == 0) ? VERSION_VALUE : control;
+    reg_read(first_address, value);
+    if (value !== first_expected)
+      report_error($sformatf("address %0d read %08h in the first reg_clk cycle after a %0.1f ns reg_rst_n %0.1f ns into a write, expected %08h",
+                             first_address, value, width, offset, first_expected));
+    reg_read(IRQ_ENABLE, value);
+    if (acked && value !== written)
+      report_error($sformatf("IRQ_ENABLE read %08h after an acknowledged write of %08h cut by reg_rst_n", value, written));
+    else if (value !== enables && value !== written)
+      report_error($sformatf("IRQ_ENABLE read %08h after a write of %08h cut by reg_rst_n, expected %08h or %08h",
+                             value, written, enables, written));
+    outcomes = {outcomes, value === written ? " done" : " dropped"};
+    enables = value;
+    if (reg_irq !== 1'b1)
+      report_error("reg_irq fell with reg_rst_n while CORE_RESET was set and enabled");
+  endtask
+
+  function automatic bit outcomes_include(string outcomes, string word);
+    for (int i = 0; i + word.len() <= outcomes.len(); i++)
+      if (outcomes.substr(i, i + word.len() - 1) == word)
+        return 1;
+    return 0;
+  endfunction
+
+  // clk at the reference rate, as with the PLL bypassed
+  task automatic run_reference_clock();
+    logic [31:0] control;
+    logic [31:0] enables;
+    string outcomes;
+    load_case("small");
+    power_up();
+    check_reset_values();
+    $display("reference clock: clk %0.3f ns, reg_clk %0.3f ns", period_ns, 2.0 * REG_HALF_PERIOD);
+
+    // CORE_RESET interrupt after power-up
+    reg_write(IRQ_ENABLE, 32'h2);
+    expect_irq(1, "CORE_RESET enabled after power-up");
+    reg_write(STATUS, 32'h2);
+    reg_expect(STATUS, '1, 32'h1, "STATUS after clearing CORE_RESET");
+    expect_irq(0, "CORE_RESET cleared");
+
+    // rst_n cuts
+    outcomes = "";
+    foreach (CORE_CUT_OFFSETS[k])
+      cut_by_core_reset(k, outcomes);
+    $display("requests cut by rst_n, done before or after it:%s", outcomes);
+    if (!outcomes_include(outcomes, " before") || !outcomes_include(outcomes, " after"))
+      report_error("the rst_n cuts did not span a register access");
+    reg_write(IRQ_ENABLE, 32'h2);
+    expect_irq(1, "CORE_RESET enabled after rst_n");
+
+    // pair stream with reg_rst_n cuts
+    configure(case_cores);
+    control = 32'((case_cores - 1) << 1) | 32'h1;
+    enables = 32'h2;
+    start_traffic();
+    wait (case_blocks > 0);
+    outcomes = "";
+    for (int k = 0; k < REG_CUTS; k++)
+      cut_by_register_reset(k, control, enables, outcomes);
+    $display("requests cut by reg_rst_n:%s", outcomes);
+    if (!outcomes_include(outcomes, " done") || !outcomes_include(outcomes, " dropped"))
+      report_error("the reg_rst_n cuts did not span a register write");
+    reg_expect(STATUS, 32'h6, 32'h2, "STATUS.CORE_RESET after reg_rst_n");
+    reg_write(STATUS, 32'h2);
+    reg_expect(STATUS, 32'h6, 32'h0, "STATUS after clearing CORE_RESET");
+    expect_irq(0, "CORE_RESET cleared after reg_rst_n");
+    wait_case_done();
+    finish_case(case_pairs);
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -1349,6 +1531,13 @@ module dbf_tb;
         out_ready_percent = 60;
         random_arbiter = 1;
         run_plain("small");
+      end
+      "reference_clock": begin
+        in_gap_percent = 30;
+        out_mode = 1;
+        out_ready_percent = 40;
+        random_arbiter = 1;
+        run_reference_clock();
       end
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
