@@ -35,6 +35,45 @@ eco_stamp = @test -f $(1) || { echo "$(1) is missing: build the start of this ch
 	mkdir -p $(dir $@); sha256sum $(filter-out eco-start,$^) $(1) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Target netlist from the change's synthesis of the whole design, with the start's scan structure:
+# $(1) variant, $(2) its flow folder
+define eco_target_synthesis
+$(2)/stamps/target: $(2)/synth/dbf_synth.v $(2)/scan_chains.tcl flow/eco_target.tcl flow/scan_procs.tcl $(ECO_COMMON)
+	$$(content_stamp)
+
+$(2)/dbf_target.v: $(2)/stamps/target
+	$$(call run_eco_step,$(2),eco_target,flow/eco_target.tcl,ECO_SYNTH=$(2)/synth/dbf_synth.v \
+		ECO_CHAINS=$(2)/scan_chains.tcl ECO_TARGET=$$@)
+	@grep -h "^change netlist" $(2)/logs/eco_target.out
+endef
+
+# Target netlist as the start's netlist with the change's own logic joined to it (eco/VARIANT/netlist_change.*):
+# $(1) variant, $(2) its flow folder, $(3) the start's final folder
+ECO_GRAFT_RTL := rtl/dbf_sync.sv
+ECO_GRAFT_TOP_eco := dbf_change_b
+define eco_target_graft
+$(2)/stamps/graft: eco/$(1)/netlist_change.sv eco/$(1)/netlist_change.sdc $(addprefix $(ECO_ROOT)/$(1)/,$(ECO_GRAFT_RTL)) \
+		tools/eco_change_synth.tcl flow/settings.tcl
+	$$(content_stamp)
+
+$(2)/graft/change.v: $(2)/stamps/graft
+	@mkdir -p $(2)/graft
+	$$(call run_change_synthesis,$(2)/graft,$(ECO_GRAFT_TOP_$(1)),eco/$(1)/netlist_change.sdc,\
+		eco/$(1)/netlist_change.sv $(addprefix $(ECO_ROOT)/$(1)/,$(ECO_GRAFT_RTL)))
+
+$(2)/stamps/target: $(ECO_START_RULE_$(1)) $(2)/graft/change.v $(2)/synth/dbf_synth.v eco/$(1)/netlist_change.json \
+		flow/eco_graft.py
+	$$(call eco_stamp,$(3)/dbf_final.odb)
+
+$(2)/dbf_target.v: $(2)/stamps/target
+	@mkdir -p $(2)/logs
+	python3 flow/eco_graft.py --start $(3)/dbf_final.v --start-def $(3)/dbf_final.def --change $(2)/graft/change.v \
+		--design $(2)/synth/dbf_synth.v --spec eco/$(1)/netlist_change.json --output $$@.new > $(2)/logs/eco_graft.out \
+		|| { cat $(2)/logs/eco_graft.out; exit 1; }
+	@head -3 $(2)/logs/eco_graft.out
+	@mv $$@.new $$@
+endef
+
 # Steps of one change: $(1) variant, $(2) its flow folder, $(3) the start's final folder
 define eco_layout
 $(2)/stamps/synth: $(call eco_json,$(1)) $(call eco_rtl,$(1)) tools/synth.tcl constraints/func.sdc flow/settings.tcl
@@ -59,13 +98,7 @@ $(2)/scan_chains.tcl: $(2)/stamps/chains
 	$$(call run_eco_step,$(2),eco_chains,flow/eco_chains.tcl,ECO_START=$(3)/dbf_final.odb ECO_CHAINS=$$@)
 	@grep -h "^scan chains" $(2)/logs/eco_chains.out
 
-$(2)/stamps/target: $(2)/synth/dbf_synth.v $(2)/scan_chains.tcl flow/eco_target.tcl flow/scan_procs.tcl $(ECO_COMMON)
-	$$(content_stamp)
-
-$(2)/dbf_target.v: $(2)/stamps/target
-	$$(call run_eco_step,$(2),eco_target,flow/eco_target.tcl,ECO_SYNTH=$(2)/synth/dbf_synth.v \
-		ECO_CHAINS=$(2)/scan_chains.tcl ECO_TARGET=$$@)
-	@grep -h "^change netlist" $(2)/logs/eco_target.out
+$(if $(wildcard eco/$(1)/netlist_change.json),$$(eval $$(call eco_target_graft,$(1),$(2),$(3))),$$(eval $$(call eco_target_synthesis,$(1),$(2))))
 
 $(2)/stamps/eco: $(ECO_START_RULE_$(1)) $(2)/dbf_target.v $(2)/scan_chains.tcl flow/eco.tcl flow/eco_procs.tcl \
 		flow/scan_procs.tcl $(ECO_NETLIST_HOOK) $(ECO_COMMON)

@@ -21,6 +21,8 @@ set fanout_limit 8
 # Wire that a shift hop between two clock leaves is worth, in um (chain_insert_run)
 set chain_leaf_penalty 200.0
 set eco_rounds 3
+# A change may add a synchronizer, whose flops join a register port leaf of their own clock.
+lappend spare_leaf_units u_regport
 
 remove_fillers
 set start_cells [cell_snapshot]
@@ -89,6 +91,7 @@ if {$spread > $scan_balance} {
 }
 
 # New cells into free sites beside their logic
+puts "change: [draw_together $added 40] new logic cells drawn together"
 place_new_cells $added
 # Touched nets are kept by name, since repair may remove a net that it no longer needs.
 set touched [net_names [concat [nets_of_cells $added] [rewired_nets $start_pins] $edited_nets]]

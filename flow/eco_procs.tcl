@@ -339,6 +339,67 @@ proc unfix {fixed} {
     }
 }
 
+# New logic cells drawn together before legalization
+# update_netlist puts each new cell near the cells that it joins, which spread a change's logic along every wire
+# between its far inputs, and repair then buffered the long nets between new cells, most of them driven by weak
+# gates. Each round moves every new cell but the flops to the weighted mean place of the cells that it joins,
+# where a new cell counts four times as much as one of the start, and the cell then goes to the new flop nearest
+# to it, so the logic stays together and the long wires are the few from its inputs. Nets of more than eight
+# loads (reset, scan enable) are left out.
+proc draw_together {names rounds} {
+    set block [ord::get_db_block]
+    set cells {}
+    set new {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        dict set new $inst 1
+        if {![is_scan_flop $inst]} {
+            lappend cells $inst
+        }
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $cells {
+            set sum_x 0.0
+            set sum_y 0.0
+            set weight 0.0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > 9} continue
+                foreach other $pins {
+                    set peer [$other getInst]
+                    if {$peer eq $inst} continue
+                    set share [expr {[dict exists $new $peer] ? 1.0 : 0.25}]
+                    lassign [inst_center $peer] x y
+                    set sum_x [expr {$sum_x + $share * $x}]
+                    set sum_y [expr {$sum_y + $share * $y}]
+                    set weight [expr {$weight + $share}]
+                }
+            }
+            if {$weight > 0} {
+                $inst setLocation [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]
+            }
+        }
+    }
+
+    # Legalization then packs the cells around the flops
+    set flops [lmap inst [dict keys $new] { expr {[is_scan_flop $inst] ? $inst : [continue]} }]
+    if {[llength $flops]} {
+        foreach inst $cells {
+            set best [lindex $flops 0]
+            foreach flop $flops {
+                if {[distance $inst $flop] < [distance $inst $best]} {
+                    set best $flop
+                }
+            }
+            $inst setLocation {*}[$best getLocation]
+        }
+    }
+    return [llength $cells]
+}
+
 # Placement of the new cells alone
 proc place_new_cells {names} {
     set fixed [fix_all_but $names]

@@ -39,7 +39,7 @@ sdc = ["constraints/shift.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request", "u_regport.done_level", "u_regport.core_reset", "u_regs.irq_*"]
-reason = "the request level goes into clk and the done level back into reg_clk; the sticky CORE_RESET status reaches clk through a synchronizer, and the interrupt reaches reg_clk through one, as the CORE_RESET enable (IRQ_ENABLE bit 1) after change A and as the interrupt level of both status bits after change B (specification, Clocks, resets and modes)"
+reason = "the request level goes into clk and the done level back into reg_clk; the sticky CORE_RESET status reaches clk through a synchronizer, and the CORE_RESET interrupt enable (IRQ_ENABLE bit 1) reaches reg_clk through one (specification, Clocks, resets and modes)"
 
 # Held address, write data and read data, taken once the request or done level is through its synchronizer
 [[crossing]]

@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -358,6 +358,77 @@
+@@ -365,6 +365,77 @@
  ``CTRL.CORES``; both restart the block's row and column counters. The cores
  must be reset together with ``rst_n`` and must start a new picture after it.
  
@@ -79,7 +79,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  Egress link
  -----------
  
-@@ -432,7 +503,7 @@
+@@ -443,7 +514,7 @@
       - 2
       - W1C
       - 0
@@ -88,7 +88,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 2
       - IRQ_ENABLE
       - 1
-@@ -444,7 +515,7 @@
+@@ -455,7 +526,7 @@
       - 2
       - RW
       - 0
@@ -97,7 +97,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 3
       - PAIR_COUNT
       - 31:0
-@@ -459,9 +530,20 @@
+@@ -470,9 +541,21 @@
       - block version
  
  ``reg_irq`` is high while ``(STATUS & IRQ_ENABLE) & 0x6`` is not zero. CTRL,
@@ -110,18 +110,19 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +stops the block from accepting beats and from starting pairs; pairs already
 +started are finished and sent.
 +
-+The interrupt is formed in ``clk``. A flip-flop there holds the level
-+(CORE_RESET and its enable, or ROW_ERR and its enable), and the level reaches
-+``reg_irq`` through a two-flop synchronizer and the ``reg_irq`` flip-flop in
-+the ``reg_clk`` domain. ``reg_irq`` therefore follows a change of a status
-+bit or of IRQ_ENABLE within five ``reg_clk`` cycles. A STATUS write that
-+clears a bit takes effect by the time ``reg_ack`` rises, so a STATUS read after
-+it returns the new value while ``reg_irq`` may still be high for up to five
-+``reg_clk`` cycles. While ``rst_n`` is low ``reg_irq`` is low.
++The CORE_RESET interrupt is formed in ``reg_clk`` from CORE_RESET and a
++synchronized copy of IRQ_ENABLE bit 1, as in the base revision. ROW_ERR and
++IRQ_ENABLE bit 2 are combined in a ``clk`` flip-flop, whose level reaches
++``reg_irq`` through a two-flop synchronizer and the ``reg_irq`` flip-flop.
++``reg_irq`` therefore follows a change of ROW_ERR or of IRQ_ENABLE bit 2
++within one ``clk`` cycle and four ``reg_clk`` cycles. A STATUS write that
++clears ROW_ERR takes effect by the time ``reg_ack`` rises, so a STATUS read
++after it returns the new value while ``reg_irq`` may still be high for that
++long. While ``rst_n`` is low ``reg_irq`` is low.
  
  Resets
  ------
-@@ -471,7 +553,8 @@
+@@ -486,7 +569,8 @@
  
  ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
  was being received), all slots, the scheduler's counters, the datapath, the
@@ -131,7 +132,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  the egress are lost. While ``rst_n`` is low ``in_ready`` and ``out_valid`` are
  low and ``reg_ack`` does not rise. A register request that is still held
  when ``rst_n`` is released is served once, after the release. STATUS.CORE_RESET
-@@ -511,8 +594,8 @@
+@@ -526,8 +610,8 @@
       - the slot's last block read and a new header from core ``c``
       - cannot meet: the core has no credit until the read has happened and ``in_credit[c]`` has pulsed
     * - STATUS bit
@@ -142,18 +143,15 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - STATUS or PAIR_COUNT
       - a read and an update in the same cycle
       - the read returns the old or the new value; either is correct
-@@ -545,3 +628,11 @@
+@@ -560,3 +644,8 @@
  pairs in flight finish, so pairs that were already waiting in their slots
  when it was cleared become free together. They start one after another, the
  lowest row first, once ENABLE is set again.
 +
 +The revision also carries late change B, the row-order check (Row-order
 +check), which makes STATUS.ROW_ERR and IRQ_ENABLE bit 2 live. The CORE_RESET
-+interrupt now takes the same path through ``clk`` as ROW_ERR. ``reg_irq``
-+therefore falls up to four ``reg_clk`` cycles later than before after
-+CORE_RESET is cleared, and rises one ``clk`` cycle later after its enable is
-+set. Change B waits for the core team's sign-off of the header fields that
-+it checks.
++interrupt keeps its path and its timing. Change B waits for the core team's
++sign-off of the header fields that it checks.
 diff --git a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
@@ -175,22 +173,19 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -421,6 +421,14 @@
+@@ -441,6 +441,11 @@
  by the host and sampled in ``clk`` only after the synchronized request, so they
  need no synchronizer of their own.
  
-+The interrupt crosses the other way as a level. The register block registers
-+``(CORE_RESET and its enable) or (ROW_ERR and its enable)`` in ``clk``, and
-+the port takes it through a two-flop synchronizer into the ``reg_irq``
-+flip-flop. CORE_RESET itself lives in ``reg_clk``, because ``rst_n`` clears
-+the ``clk`` domain, and reaches the register block through a synchronizer of
-+its own. One synchronizer thus serves both status bits, and late change B
-+added no ``reg_clk`` flip-flop.
++Late change B adds a second interrupt source in the ``clk`` domain. The
++register block registers ``ROW_ERR and its enable`` in ``clk``, and the port
++takes that level through a two-flop synchronizer of its own and ORs it into
++the ``reg_irq`` flip-flop. The CORE_RESET interrupt keeps its path.
 +
  SRAM timing budgets
  -------------------
  
-@@ -596,13 +604,58 @@
+@@ -620,13 +625,66 @@
  because the lag flags are registered and the pick runs in every cycle in
  which the start buffer is free.
  
@@ -211,18 +206,17 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +only for the same row.
 +
 +The check runs in the cycle after header beat 0 has been written, from
-+registers only. Twelve flip-flops take the row and height fields of every beat
-+that leaves the skid buffer, so they hold the header's fields in that cycle.
-+The pair's core is in ``pair_core``, and the core's column count has already
-+moved on, so a count of 0 marks the start of a row. Nothing is added to the
-+paths of the header beat. A first version of the change checked the beat in
-+the cycle in which it was written, and synthesis then left out the 52 clock
-+gates of the skid buffer, which the routed clock tree holds. Reading the
-+beat from its skid entry a cycle later would save the twelve flip-flops, but
-+synthesis dropped the gates in two of the three builds that we made of it.
-+The row and height fields that the ingress keeps per
-+core in the base design are read by nothing there, so synthesis removes
-+them, and reading them would have cost 48 flip-flops instead of 24.
++registers only. A pair has 52 beats and the skid buffer's write pointer
++starts at entry 0, so header beat 0 always lands in entry 0, and that entry
++is written again at the earliest at the end of the cycle after the beat has
++left. The check reads the row and height fields there. One flip-flop holds
++whether the previous cycle's head was beat 0, so the check's cycle is the
++first with beat 1 at the head. The pair's core is in ``pair_core``, and the
++core's column count has already moved on, so a count of 0 marks the start of
++a row. Nothing is added to the paths of the header beat. The row and height
++fields that the ingress keeps per core in the base design are read by
++nothing there, so synthesis removes them, and reading them would have cost
++48 flip-flops instead of 24.
 +
 +A core sees only its own rows, so across a picture end, and for its first
 +pair, the check knows only the highest row that the core may send. Pictures
@@ -230,13 +224,22 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +core's next row down (the bench's ``small`` and ``boundary`` cases hold such
 +pictures). There the check reports only a row above that bound.
 +
-+The change adds 40 flip-flops, 38 in ``dbf_ingress`` and 2 in ``dbf_regs``,
-+all on the free clock and none behind a new gate, so their enables stay
-+multiplexers. The error is registered in the ingress and sets ROW_ERR a cycle
-+later, so that no path of the check reaches the register block. The
-+CORE_RESET interrupt now takes the same registered level as ROW_ERR, so that
-+the port keeps its one interrupt synchronizer and gains no ``reg_clk``
-+flip-flop.
++The change adds 30 flip-flops: 26 in ``dbf_ingress``, 2 in ``dbf_regs``
++and the 2 of the interrupt synchronizer in ``dbf_regport``. The error is
++registered in the ingress and sets ROW_ERR a cycle later, so that no path of
++the check reaches the register block.
++
++As a late change it is made on the routed netlist. Its logic is synthesized
++alone and joined to the frozen netlist, whose cells and clock gates all stay.
++Its 30 flip-flops run on free-running leaves of ``dbf_ingress``,
++``dbf_regs`` and ``dbf_regport``, each with a multiplexer that holds it. No
++gated leaf can take them. The register block has no clock gate, and the
++only gates near the ingress control are those of the skid buffer, which open
++with ``in_valid``. The check's registers must also change in cycles in which
++no beat arrives, and widening those gates' enable does not serve, because
++synthesis dropped ``in_valid`` from the skid entries' own load condition, as
++the gate already holds them: with a wider gate the entries would load a
++stale beat (runs/eco-4.rst).
 +
  Verification
  ------------
@@ -425,36 +428,33 @@ diff --git a/model/test_dbf_model.py b/model/test_dbf_model.py
 diff --git a/rtl/dbf.sv b/rtl/dbf.sv
 --- a/rtl/dbf.sv
 +++ b/rtl/dbf.sv
-@@ -71,7 +71,8 @@
-   logic [1:0]  cores;
+@@ -72,6 +72,8 @@
    logic        restart;
    logic        idle;
--  logic [2:1]  irq_enable;
-+  logic        irq_level;
+   logic [2:1]  irq_enable;
 +  logic        row_error;
++  logic        row_error_irq;
    logic        core_reset_status;
    logic        core_reset_clear;
  
-@@ -95,7 +96,7 @@
-     .wdata(reg_access_wdata),
+@@ -96,6 +98,7 @@
      .rdata(reg_access_rdata),
      .done(reg_access_done),
--    .core_reset_irq_enable(irq_enable[1]),
-+    .irq_level(irq_level),
+     .core_reset_irq_enable(irq_enable[1]),
++    .row_error_irq(row_error_irq),
      .core_reset_clear(core_reset_clear),
      .core_reset_status(core_reset_status)
    );
-@@ -117,7 +118,8 @@
-     .restart(restart),
+@@ -118,6 +121,8 @@
      .idle(idle),
      .pair_done(pair_done),
--    .irq_enable(irq_enable),
+     .irq_enable(irq_enable),
 +    .row_error(row_error),
-+    .irq_level(irq_level),
++    .row_error_irq(row_error_irq),
      .core_reset_status(core_reset_status),
      .core_reset_clear(core_reset_clear)
    );
-@@ -147,6 +149,7 @@
+@@ -147,6 +152,7 @@
      .in_credit(in_credit),
      .enable(enable),
      .restart(restart),
@@ -462,7 +462,7 @@ diff --git a/rtl/dbf.sv b/rtl/dbf.sv
      .slot_release(slot_release),
      .slot_release_core(slot_release_core),
      .seq_a_wen(seq_a_wen),
-@@ -160,6 +163,7 @@
+@@ -160,6 +166,7 @@
      .slot_col(slot_col),
      .slot_row(slot_row),
      .slot_height(slot_height),
@@ -500,10 +500,11 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
    output logic              idle
  );
  
-@@ -52,6 +56,20 @@
+@@ -52,6 +56,21 @@
    logic [3:0]        release_core;
    logic [3:0]        arrived;
    logic              credits_sent;
++  logic              previous_header_beat;
 +  logic              check;
 +  logic [5:0]        checked_row;
 +  logic [5:0]        checked_height;
@@ -521,28 +522,28 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
  
    // Skid buffer
    assign accept = in_valid && in_ready;
-@@ -144,6 +162,66 @@
+@@ -144,6 +163,66 @@
        end
      end
    end
 +
 +  // Row-order check
 +  // It runs in the cycle after header beat 0 has been written, on registers alone, so nothing is
-+  // added to the paths of the header beat. The row and height are taken from the beat in every
-+  // cycle, pair_core then holds its core and slot_col the core's new column, which is 0 at the
-+  // start of a row.
++  // added to the paths of the header beat. A pair has an even number of beats and write_slot
++  // starts at 0, so header beat 0 always lands in skid entry 0, and entry 0 is not written again
++  // before the end of the cycle after the beat has left. pair_core then holds the pair's core and
++  // slot_col the core's new column, which is 0 at the start of a row.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      check <= 1'b0;
++      previous_header_beat <= 1'b0;
 +    end else begin
-+      check <= drain && header_beat;
++      previous_header_beat <= header_beat;
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    checked_row <= head[24:19];
-+    checked_height <= head[18:13];
-+  end
++  assign check = previous_header_beat && beat == 6'd1;
++  assign checked_row = skid[0][24:19];
++  assign checked_height = skid[0][18:13];
 +
 +  always_comb begin
 +    for (int core = 0; core < 4; core++) begin
@@ -591,89 +592,65 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
 diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
 --- a/rtl/dbf_regport.sv
 +++ b/rtl/dbf_regport.sv
-@@ -24,7 +24,7 @@
-   output logic [2:0]  wdata,
+@@ -25,6 +25,7 @@
    input  logic [31:0] rdata,
    input  logic        done,
--  input  logic        core_reset_irq_enable,
-+  input  logic        irq_level,
+   input  logic        core_reset_irq_enable,
++  input  logic        row_error_irq,
    input  logic        core_reset_clear,
    output logic        core_reset_status
  );
-@@ -39,7 +39,7 @@
-   logic acknowledge;
+@@ -40,6 +41,7 @@
    logic abandoned;
    logic core_reset;
--  logic irq_enable_seen;
-+  logic irq_seen;
+   logic irq_enable_seen;
++  logic row_error_irq_seen;
    logic reg_reset_clk_n;
    logic handshake_reset_n;
    logic request_seen;
-@@ -118,7 +118,7 @@
-     end
-   end
- 
--  // CORE_RESET, set while rst_n is low, and the interrupt
-+  // CORE_RESET, set while rst_n is low
-   always_ff @(posedge reg_clk or negedge core_reset_n) begin
-     if (!core_reset_n) begin
-       core_reset <= 1'b1;
-@@ -127,18 +127,20 @@
-     end
-   end
- 
-+  // Interrupt, from the level that clk forms of both status bits and their enables. The
-+  // synchronizer keeps the name that it had when it carried the CORE_RESET enable alone.
-   dbf_sync u_irq_enable_sync (
-     .clk(reg_clk),
-     .rst_n(core_reset_n),
--    .d(core_reset_irq_enable),
--    .q(irq_enable_seen)
-+    .d(irq_level),
-+    .q(irq_seen)
+@@ -134,11 +136,19 @@
+     .q(irq_enable_seen)
    );
  
++  // ROW_ERR and its enable arrive as one level from clk
++  dbf_sync u_row_error_irq_sync (
++    .clk(reg_clk),
++    .rst_n(core_reset_n),
++    .d(row_error_irq),
++    .q(row_error_irq_seen)
++  );
++
    always_ff @(posedge reg_clk or negedge core_reset_n) begin
      if (!core_reset_n) begin
        reg_irq <= 1'b0;
      end else begin
 -      reg_irq <= core_reset && irq_enable_seen;
-+      reg_irq <= irq_seen;
++      reg_irq <= (core_reset && irq_enable_seen) || row_error_irq_seen;
      end
    end
  
 diff --git a/rtl/dbf_regs.sv b/rtl/dbf_regs.sv
 --- a/rtl/dbf_regs.sv
 +++ b/rtl/dbf_regs.sv
-@@ -1,6 +1,7 @@
- // Register block in the clk domain. An access arrives as a one-cycle pulse with address and data
- // that the register port holds stable; the read value and the CORE_RESET clear request are
- // captured with it and stay unchanged until the next access, and done pulses one cycle later.
-+// ROW_ERR lives here, and the interrupt level of both status bits is formed here for the port.
- module dbf_regs (
-   input  logic        clk,
-   input  logic        rst_n,
-@@ -18,7 +19,8 @@
-   input  logic        idle,
+@@ -19,6 +19,8 @@
    input  logic        pair_done,
  
--  output logic [2:1]  irq_enable,
+   output logic [2:1]  irq_enable,
 +  input  logic        row_error,
-+  output logic        irq_level,
++  output logic        row_error_irq,
    input  logic        core_reset_status,
    output logic        core_reset_clear
  );
-@@ -32,13 +34,17 @@
+@@ -32,6 +34,8 @@
  
    logic        ctrl_write;
    logic        irq_enable_write;
 +  logic        status_write;
-   logic        cores_change;
-+  logic [2:1]  irq_enable;
 +  logic        row_err;
+   logic        cores_change;
    logic [31:0] pair_count;
    logic [31:0] read_value;
- 
+@@ -39,6 +43,7 @@
    // Write decode
    assign ctrl_write = access && we && addr == ADDR_CTRL;
    assign irq_enable_write = access && we && addr == ADDR_IRQ_ENABLE;
@@ -681,7 +658,7 @@ diff --git a/rtl/dbf_regs.sv b/rtl/dbf_regs.sv
    assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
  
    // CTRL
-@@ -73,6 +79,25 @@
+@@ -73,6 +78,25 @@
      end
    end
  
@@ -694,20 +671,20 @@ diff --git a/rtl/dbf_regs.sv b/rtl/dbf_regs.sv
 +    end
 +  end
 +
-+  // Interrupt level
++  // ROW_ERR interrupt level
 +  // It is registered because it goes straight into the register port's synchronizer.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      irq_level <= 1'b0;
++      row_error_irq <= 1'b0;
 +    end else begin
-+      irq_level <= (core_reset_status && irq_enable[1]) || (row_err && irq_enable[2]);
++      row_error_irq <= row_err && irq_enable[2];
 +    end
 +  end
 +
    // PAIR_COUNT
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -82,11 +107,11 @@
+@@ -82,11 +106,11 @@
      end
    end
  
