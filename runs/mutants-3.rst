@@ -20,6 +20,11 @@ is removed with this record. Survivor 5 of runs/mutants-2.rst, the
 ``reg_rst_n`` synchronizer into ``clk`` with its second stage stuck at 1, is
 caught by ``reference_clock`` alone (runs/bench-2.rst).
 
+The late changes' configurations gave the same draws on their patched RTL
+(``--only mutants``, change B's RTL of runs/eco-4.rst): 26 of 30 and 18 of
+20 for ``dbf-eco`` and for ``dbf-eco_a``, each failing only on the pending
+row ``dbf-eco*:mutants``, which is removed as well. The same four survive.
+
 Four survivors remain, with the arguments of runs/mutants-2.rst: the
 round-robin position that the first pick overwrites (1), the datapath's
 clock kept running during the core reset (6), an idle line-buffer SRAM

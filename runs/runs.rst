@@ -163,8 +163,19 @@ record below that names its commit.
      - 4 gcell edges over the adjusted capacity, with free tracks (the stage's log, as eco-3)
      - DRC and LVS clean, 0 routing violations
 
+   * - `eco-4 <eco-4.rst>`_
+     - change B as its own logic joined to change A's routed database, flops on free-running leaves
+     - 268 added by change B
+     - 2.5857e6 (sign-off figure)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off)
+     - not reported
+     - 0 router markers, 0 routing violations (sign-off); DRC and LVS not run
+
 Records of runs that checked function, equivalence or the decks rather than
-a layout: `bench-1 <bench-1.rst>`_, `coverage-1 <coverage-1.rst>`_,
-`mutants-1 <mutants-1.rst>`_, `mutants-2 <mutants-2.rst>`_,
+a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
+`coverage-1 <coverage-1.rst>`_, `mutants-1 <mutants-1.rst>`_,
+`mutants-2 <mutants-2.rst>`_, `mutants-3 <mutants-3.rst>`_,
 `checks-1 <checks-1.rst>`_, `equiv-1 <equiv-1.rst>`_, `decks-1 <decks-1.rst>`_,
 `eco-1 <eco-1.rst>`_ and `eco-bench-1 <eco-bench-1.rst>`_.
