@@ -81,6 +81,10 @@ further over the limit. No other gate is open in the cycles in which the
 check's flip-flops change, so all 30 new flip-flops run on free-running
 leaves of ``dbf_ingress``, ``dbf_regs`` and ``dbf_regport``, each with its
 own hold multiplexer. The register block and port have no gated leaf at all.
+The 30 are ``u_ingress.row_after_kept[0]`` to ``[23]``,
+``u_ingress.previous_header_beat``, ``u_ingress.row_error``,
+``u_regs.row_err``, ``u_regs.row_error_irq`` and the two stages of
+``u_regport.u_row_error_irq_sync``.
 
 Result
 ------
@@ -167,7 +171,9 @@ The own checks on the same layout, each run alone with the variables that
    route-check PASS: 0 markers in the router's check of build/eco/eco/flow/final/dbf_final.odb
 
 The clock figures stay within the 2.85 ns insertion and 0.55 ns skew kept
-at the slow corner. Not run on this layout: sign-off's DRC, LVS, antenna,
+at the slow corner. The gated flip-flops are the base's 19,042, so apart
+from the 30 new ones, which the record names above, the gated share is the
+base's (98.3% of 19,365). Not run on this layout: sign-off's DRC, LVS, antenna,
 IR drop, gate-level and power checks of the revision, and the own
 power and floorplan checks; the next release run makes them.
 
