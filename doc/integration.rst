@@ -10,9 +10,10 @@ clock, reset, time and test it. Measured figures name the run record in
 ``runs/`` that they come from, and positions, lengths and layers are read
 from the views that ``make views`` writes from the final database.
 
-Neither revision is signed off (README, Status): sign-off passes every
-check but the items in the table at the end, which apply to every view
-handed over.
+The base revision is signed off (SIGNOFF PASS in release-3, README,
+Status). The revision with both late changes is not: sign-off passes every
+check but change B's cell count. The items in the table at the end apply
+to every view handed over.
 
 Supplies and layers
 -------------------
@@ -65,11 +66,11 @@ the chip add up.
    * - VDD
      - 1.51 mV (0.126%)
      - 2.87% (34.5 mV at 1.20 V)
-     - release-2 (ir)
+     - release-3 (ir)
    * - VSS
      - 1.23 mV (0.102%)
      - 2.90% (34.8 mV at 1.20 V)
-     - release-2 (ir)
+     - release-3 (ir)
 
 The block's figure was measured on the final layout of the base revision,
 fed over all 29 strap pins of each net with ideal supplies and no package
@@ -146,9 +147,9 @@ block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
 skew at every corner. On the base's final layout the ``clk`` tree measures
 2.728 ns of insertion and 0.459 ns of skew at the slow corner, 1.728 and
 0.271 ns at the typical one and 1.158 and 0.163 ns at the fast one, each
-with its corner's parasitics (release-2, own clock report); with both
-late changes it measures 2.728 and 0.459 ns, 1.729 and 0.271 ns, and 1.162
-and 0.167 ns. The mean
+with its corner's parasitics (release-3, own clock report); with both
+late changes it measures 2.728 and 0.459 ns, 1.729 and 0.271 ns, and 1.158
+and 0.163 ns. The mean
 arrival at the port registers is 2.477 ns at the slow corner. In shift
 mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
 clocked about 2.1 ns before the core clock's mean arrival (0.419 against
@@ -254,7 +255,7 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
 final layout of each revision sign-off passed setup and hold in both modes
-at every corner, the chain outputs included (release-2).
+at every corner, the chain outputs included (release-3).
 
 Scan
 ----
@@ -280,10 +281,11 @@ placement, with no inversion along any chain. Each chain runs from
      - none
 
 That is 19,365 scan flip-flops in all. With both late changes chain 2 has
-2,461. The lengths were traced by
+2,449 and chain 4 has 2,423 (2,366 on ``clk``, then 57 on ``reg_clk``). The
+lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
 the final database, and the routed netlist of each revision shifts through
-all eight chains in simulation (runs/release-2.rst). Latches hold no shift cycle of their own, so
+all eight chains in simulation (runs/release-3.rst). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
 The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
@@ -370,24 +372,21 @@ Open items and limits
    * - Item
      - State
      - Run
-   * - Mutants caught by the testbench
-     - 25 of 30 of the general draw (83.3%), against 85%, in both revisions. The five survivors change no port in specified use: two keep the idle datapath's clock running and one enables an idle SRAM, which costs only power.
-     - release-2, mutants-2
    * - Change B's size
      - 268 cells added, against 250 for a late change (389 in release-2)
      - eco-4
    * - Sign-off verdicts
-     - SIGNOFF OPEN for both revisions: every check passed but the items above (mutants; change B's size for the revision with both changes)
-     - release-2
+     - SIGNOFF PASS for the base revision; SIGNOFF OPEN for the revision with both changes, every check passed but change B's size
+     - release-3
    * - Utilization
      - 50.3% of the core outside the macros on the final layout (50.4% with both changes), against the floorplan's 46% +- 4. The outline is the specification's and is not affected.
      - route-3
    * - DRC
      - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
-     - release-2
+     - release-3
    * - Static IR drop
      - with ideal supplies on every strap pin and no package model
-     - release-2
+     - release-3
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 

@@ -173,6 +173,25 @@ record below that names its commit.
      - not reported
      - 0 router markers, 0 routing violations (sign-off); DRC and LVS not run
 
+   * - `release-3 <release-3.rst>`_ base
+     - ``make signoff`` on commit bc44799 from a plain, empty build folder: SIGNOFF PASS
+     - 111,680 logic cells
+     - 2,581,184 (50.3%)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-3 <release-3.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (change B's cell count)
+     - 268 added by change B (4 by change A)
+     - 2,585,691 (50.4%)
+     - +0.208 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off, func fast)
+     - not reported
+     - DRC and LVS clean, 0 routing violations
+
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `coverage-1 <coverage-1.rst>`_, `mutants-1 <mutants-1.rst>`_,

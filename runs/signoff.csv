@@ -19,18 +19,18 @@ dbf,wire_length_um,1.45091e+07
 dbf-eco,bench_cycles_per_pair,77
 dbf-eco,bench_idle_end_ns,236593
 dbf-eco,bench_idle_start_ns,229185
-dbf-eco,cell_area_um2,2.58713e+06
+dbf-eco,cell_area_um2,2.58569e+06
 dbf-eco,core_area_um2,6.63426e+06
 dbf-eco,core_aspect_ratio,1.39947
 dbf-eco,die_area_um2,6.74772e+06
-dbf-eco,eco_cells,389
-dbf-eco,excepted_endpoints,1271
+dbf-eco,eco_cells,268
+dbf-eco,excepted_endpoints,1278
 dbf-eco,exceptions,18
 dbf-eco,hold_slack_ns,0.029016
 dbf-eco,max_delays_ns,47.407
 dbf-eco,period_ns,7.407
-dbf-eco,power_mw,192.569
-dbf-eco,setup_slack_ns,0.13349
-dbf-eco,synth_cells,122336
-dbf-eco,timed_endpoints,81002
-dbf-eco,wire_length_um,1.46149e+07
+dbf-eco,power_mw,192.317
+dbf-eco,setup_slack_ns,0.208445
+dbf-eco,synth_cells,122602
+dbf-eco,timed_endpoints,80966
+dbf-eco,wire_length_um,1.45599e+07
