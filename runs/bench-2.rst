@@ -1,5 +1,5 @@
 bench-2: the testbench at the reference rate, and the idle-state check
-=====================================================================
+======================================================================
 
 A chip that carries the block starts with its PLL bypassed, so ``clk`` runs
 at the 27 MHz video reference, the rate of ``reg_clk``, at any phase to it.
