@@ -10,7 +10,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_edge -max 2.0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
-# Data slew
-# Long nets behind 1x cells reached 1.4 ns of slew at the slow corner, within the library's 2.5 ns, and cost up
-# to 1.2 ns a stage there. The layout keeps data slews to 0.6 ns, so that repair buffers such nets.
-set_max_transition 0.6 [current_design]
+# Clock slew
+# The clock tree is built and repaired to 0.6 ns at its sinks, as before. Data nets keep the library's limits
+# (2.5 ns) and sign-off's electrical margins, which the routed repair holds: a global 0.6 ns limit on data nets
+# put 190,000 um2 of buffers into the layout, 4 points of utilization, and cost setup slack instead of gaining it
+# (runs/area-1.rst). Setup repair sizes and buffers the nets whose slow edges hurt a late path.
+set_max_transition 0.6 -clock_path [all_clocks]
