@@ -505,8 +505,8 @@ and ties at four filter lines, runs/synth-1.rst) to about 112,000, and the
 cell limit is twice that, 224,000. The line stores, the block store and the
 egress FIFO are flip-flops, which is what makes the netlist that large. The
 routed design fills 46.3% of the core outside the macros (runs/area-1.rst):
-the clock tree, hold cells and repair buffers add
-about 12% to the synthesized area. Utilization is measured by the floorplan check as
+scan, the clock tree, hold cells and repair buffers add to the synthesized
+area, and runs/area-1.rst counts them by kind. Utilization is measured by the floorplan check as
 standard-cell area over the core area outside the macros; the band between
 the tiers and each channel are reported too and should stay under about
 60%.
