@@ -21,6 +21,12 @@ set fanout_limit 8
 # Wire that a shift hop between two clock leaves is worth, in um (chain_insert_run)
 set chain_leaf_penalty 200.0
 set eco_rounds 3
+# Data slew on the nets that the change adds or touches, in ns. The base's data nets keep the library's limits
+# (flow/layout.sdc), but a change's new wires run hundreds of microns between the skid buffer, the ingress
+# control and the register block from gates that its synthesis sized for short wires: left at the library's
+# limits they began the repair rounds 2.3 ns short of setup, and three rounds of setup repair buffered gate by
+# gate to -0.40 ns with 412 cells.
+set eco_data_slew 0.6
 # A change may add a synchronizer, whose flops join a register port leaf of their own clock.
 lappend spare_leaf_units u_regport
 
@@ -62,7 +68,7 @@ set chains $eco_chains
 set runs {}
 foreach name $new_flops {
     set flop [find_inst $name]
-    set leaf [join_clock_leaf $flop $spare_leaf_units $leaf_sink_limit $start_sinks]
+    set leaf [join_clock_leaf $flop $spare_leaf_units $leaf_sink_limit $start_sinks $new_flops]
     move_to_leaf $flop $leaf
     lappend leaves $leaf
     dict lappend runs [lindex [split $name .] 0] $flop
@@ -98,6 +104,7 @@ set touched [net_names [concat [nets_of_cells $added] [rewired_nets $start_pins]
 
 # Fanout, slew and load of the touched nets, with the flow's routed load margin
 estimate_parasitics -placement
+set_max_transition $eco_data_slew [current_design]
 set before [cell_snapshot]
 set held [hold_all_but $added [live_nets $touched]]
 set fixed [fix_all_but $added]
@@ -143,11 +150,19 @@ while 1 {
 
     global_route -start_incremental
     set before [cell_snapshot]
+    # Setup repair may also size the start's buffers and inverters that carry a signal into the change: on the
+    # recovered base the core count crosses 900 um through inverters sized for its old loads. Hold repair
+    # changes only the change's cells and nets.
+    if {$setup < $routed_setup_margin} {
+        set feeding [feeding_buffers $added]
+        set held [hold_all_but [concat $added $feeding] [live_nets $touched]]
+        set fixed [fix_all_but [concat $added $feeding]]
+        repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+        unfix $fixed
+        release $held
+    }
     set held [hold_all_but $added [live_nets $touched]]
     set fixed [fix_all_but $added]
-    if {$setup < $routed_setup_margin} {
-        repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
-    }
     repair_timing -hold -hold_margin $hold_margin
     unfix $fixed
     release $held

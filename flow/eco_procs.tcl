@@ -59,11 +59,13 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-proc leaf_units {net} {
+# Units whose flops a clock net serves, the instances named in $skip left out
+proc leaf_units {net {skip {}}} {
     set units {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend units [lindex [split [[$iterm getInst] getName] .] 0]
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && $name ni $skip} {
+            lappend units [lindex [split $name .] 0]
         }
     }
     return [lsort -unique $units]
@@ -120,14 +122,16 @@ proc clock_sink_counts {} {
 }
 
 # A leaf may take a new flop if it serves the units named and stays within the limit, or if the change took off
-# it at least as many flops as it gives it, as when a register is renamed.
-proc leaf_takes {net units limit start_sinks {adding 0}} {
+# it at least as many flops as it gives it, as when a register is renamed. The units are those of the leaf's sinks
+# other than the new flops ($new): the netlist step may hang a new flop on any leaf of its clock, such as an SRAM's
+# leaf hundreds of microns from the flop, and the flop must not make that leaf one of its unit.
+proc leaf_takes {net units limit start_sinks new {adding 0}} {
     if {![is_clock_leaf $net] || [drives_clock_gates $net]} {
         return 0
     }
     set sinks [expr {[clock_sinks $net] + $adding}]
     if {$sinks <= $limit} {
-        foreach unit [leaf_units $net] {
+        foreach unit [leaf_units $net $new] {
             if {$unit in $units} {
                 return 1
             }
@@ -139,9 +143,9 @@ proc leaf_takes {net units limit start_sinks {adding 0}} {
 
 # A new flop stays on the leaf that the netlist step gave it if that leaf takes it, or else joins the nearest
 # leaf of the same origin that does.
-proc join_clock_leaf {flop units limit start_sinks} {
+proc join_clock_leaf {flop units limit start_sinks new} {
     set net [net_of $flop CLK]
-    if {[leaf_takes $net $units $limit $start_sinks]} {
+    if {[leaf_takes $net $units $limit $start_sinks $new]} {
         return $net
     }
     set origin [clock_origin $net]
@@ -149,7 +153,7 @@ proc join_clock_leaf {flop units limit start_sinks} {
     set best_distance -1
     foreach name [dict keys $start_sinks] {
         set candidate [[ord::get_db_block] findNet $name]
-        if {$candidate eq "NULL" || $candidate eq $net || ![leaf_takes $candidate $units $limit $start_sinks 1]} continue
+        if {$candidate eq "NULL" || $candidate eq $net || ![leaf_takes $candidate $units $limit $start_sinks $new 1]} continue
         if {[clock_origin $candidate] ne $origin} continue
         set reach [distance $flop [[net_driver $candidate] getInst]]
         if {$best_distance < 0 || $reach < $best_distance} {
@@ -667,4 +671,38 @@ proc route_markers {report} {
     set count [regexp -all -line {^\s*bbox = } [read $file]]
     close $file
     return $count
+}
+
+# Buffers and inverters of the start that carry a signal into the named cells, back to the gate, register or
+# port buffer that drives them, so that repair may size them. Port buffers stay as they are.
+proc feeding_buffers {names} {
+    set block [ord::get_db_block]
+    set new {}
+    foreach name $names {
+        dict set new $name 1
+    }
+    set found {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE}} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver [net_driver $net]
+                if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} break
+                set cell [$driver getInst]
+                if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} break
+                set input [net_of $cell A]
+                if {$input eq "NULL" || [llength [$input getBTerms]]} break
+                if {![dict exists $new [$cell getName]]} {
+                    dict set found [$cell getName] 1
+                }
+                set net $input
+            }
+        }
+    }
+    return [dict keys $found]
 }
