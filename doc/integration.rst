@@ -10,7 +10,7 @@ clock, reset, time and test it. Measured figures name the run record in
 ``runs/`` that they come from, and positions, lengths and layers are read
 from the views that ``make views`` writes from the final database.
 
-The base revision is signed off (SIGNOFF PASS in release-3, README,
+The base revision is signed off (SIGNOFF PASS in release-4, README,
 Status). The revision with both late changes is not: sign-off passes every
 check but change B's cell count. The items in the table at the end apply
 to every view handed over.
@@ -64,13 +64,13 @@ the chip add up.
      - Share of the 3% limit left to the chip
      - Run
    * - VDD
-     - 1.51 mV (0.126%)
-     - 2.87% (34.5 mV at 1.20 V)
-     - release-3 (ir)
+     - 1.31 mV (0.110%)
+     - 2.89% (34.7 mV at 1.20 V)
+     - release-4 (ir)
    * - VSS
-     - 1.23 mV (0.102%)
+     - 1.20 mV (0.100%)
      - 2.90% (34.8 mV at 1.20 V)
-     - release-3 (ir)
+     - release-4 (ir)
 
 The block's figure was measured on the final layout of the base revision,
 fed over all 29 strap pins of each net with ideal supplies and no package
@@ -145,15 +145,15 @@ insertion delay of each tree at each corner is given in the timing models
 and the chip's tree must allow for it on the registers that talk to the
 block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
 skew at every corner. On the base's final layout the ``clk`` tree measures
-2.728 ns of insertion and 0.459 ns of skew at the slow corner, 1.728 and
-0.271 ns at the typical one and 1.158 and 0.163 ns at the fast one, each
-with its corner's parasitics (release-3, own clock report); with both
-late changes it measures 2.728 and 0.459 ns, 1.729 and 0.271 ns, and 1.158
-and 0.163 ns. The mean
-arrival at the port registers is 2.477 ns at the slow corner. In shift
+2.675 ns of insertion and 0.338 ns of skew at the slow corner, 1.703 and
+0.205 ns at the typical one and 1.159 and 0.141 ns at the fast one, each
+with its corner's parasitics (release-4, own clock report); with both
+late changes it measures 2.726 and 0.388 ns, 1.739 and 0.240 ns, and 1.182
+and 0.164 ns. The mean
+arrival at the port registers is 2.490 ns at the slow corner. In shift
 mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
-clocked about 2.1 ns before the core clock's mean arrival (0.419 against
-2.477 ns at the slow corner, release-2).
+clocked about 2.1 ns before the core clock's mean arrival (0.418 against
+2.490 ns at the slow corner, release-4, sign-off's port skew).
 
 Resets
 ------
@@ -255,7 +255,7 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
 final layout of each revision sign-off passed setup and hold in both modes
-at every corner, the chain outputs included (release-3).
+at every corner, the chain outputs included (release-4).
 
 Scan
 ----
@@ -281,11 +281,11 @@ placement, with no inversion along any chain. Each chain runs from
      - none
 
 That is 19,365 scan flip-flops in all. With both late changes chain 2 has
-2,449 and chain 4 has 2,423 (2,366 on ``clk``, then 57 on ``reg_clk``). The
+2,447 and chain 4 has 2,425 (2,368 on ``clk``, then 57 on ``reg_clk``). The
 lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
 the final database, and the routed netlist of each revision shifts through
-all eight chains in simulation (runs/release-3.rst). Latches hold no shift cycle of their own, so
+all eight chains in simulation (runs/release-4.rst). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
 The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
@@ -317,7 +317,7 @@ port, so the abstract and the pin positions stay the same.
      - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 4 cells.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 268 cells, over the limit of 250 (eco-4), among them 30 flip-flops: 28 in chain 2 and the interrupt's two-flop synchronizer in chain 4.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 328 cells and moves 1, over the limit of 250 (eco-6, release-4), among them 30 flip-flops: 26 of the ingress in chain 2, and in chain 4 two of the register block and the interrupt's two-flop synchronizer.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
@@ -373,20 +373,17 @@ Open items and limits
      - State
      - Run
    * - Change B's size
-     - 268 cells added, against 250 for a late change (389 in release-2)
-     - eco-4
+     - 328 cells added and 1 moved, against 250 for a late change (268 on release 1.1's base)
+     - eco-6, release-4
    * - Sign-off verdicts
      - SIGNOFF PASS for the base revision; SIGNOFF OPEN for the revision with both changes, every check passed but change B's size
-     - release-3
-   * - Utilization
-     - 50.3% of the core outside the macros on the final layout (50.4% with both changes), against the floorplan's 46% +- 4. The outline is the specification's and is not affected.
-     - route-3
+     - release-4
    * - DRC
      - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
-     - release-3
+     - release-4
    * - Static IR drop
      - with ideal supplies on every strap pin and no package model
-     - release-3
+     - release-4
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 

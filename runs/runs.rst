@@ -191,6 +191,51 @@ record below that names its commit.
      - +0.029 (sign-off, func fast)
      - not reported
      - DRC and LVS clean, 0 routing violations
+   * - `area-1 <area-1.rst>`_ run x4
+     - base final layout with the 0.6 ns slew limit on clock paths alone (commit d182571); sign-off's slack, electrical and clocks checks only
+     - 150,686 components by kind (b13)
+     - 2,377,015 (46.3%)
+     - +0.149 (sign-off, slow)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 router markers; sign-off's decks not run
+   * - `eco-5 <eco-5.rst>`_
+     - change B's fifth attempt, four variants (not released)
+     - 300 to 346 added by change B
+     - 
+     - 
+     - 
+     - 
+     - not reported
+     - not run
+   * - `eco-6 <eco-6.rst>`_ run e8
+     - both changes on the recovered base, the stage's leaf choice, change's slew and feeding-cell sizing (commit 5c1fadc)
+     - 328 added and 1 moved by change B (4 by change A)
+     - 
+     - met at each corner (flow's final timing)
+     - 0
+     - met (flow)
+     - not reported
+     - 0 router markers; sign-off's decks in release-4
+   * - `release-4 <release-4.rst>`_ base
+     - ``make signoff`` on commit 91d3938 from a plain, empty build folder: SIGNOFF PASS
+     - 111,680 logic cells
+     - 2,377,031 (46.3%)
+     - +0.149 (sign-off, slow)
+     - 0
+     - +0.049 (sign-off, func fast)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-4 <release-4.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (change B's cell count)
+     - 328 added and 1 moved by change B (4 by change A)
+     - 2.3822e6 (sign-off figure); 46.4%
+     - +0.149 (sign-off, slow)
+     - 0
+     - +0.053 (sign-off, func fast)
+     - not reported
+     - DRC and LVS clean, 0 routing violations
 
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
