@@ -5,10 +5,12 @@ read_libraries
 if {$::env(PROOF_STAGE) eq "synth"} {
     read_verilog $synth_netlist
     link_design dbf
-} elseif {[string first / $::env(PROOF_STAGE)] >= 0} {
-    read_db $::env(PROOF_STAGE).odb
-} else {
+} elseif {[file exists $flow_dir/$::env(PROOF_STAGE).odb]} {
+    # A stage of the base's flow, final/dbf_final included
     read_db $flow_dir/$::env(PROOF_STAGE).odb
+} else {
+    # A stage named by its path from the project, such as a late change's
+    read_db $::env(PROOF_STAGE).odb
 }
 set block [ord::get_db_block]
 
