@@ -182,9 +182,28 @@ After the run, in the same clone:
      build/eco/eco/flow/final/dbf_final against build/eco/eco/flow/synth/dbf_synth: exit 0, 3 s, 4 threads: EQUIVALENT (exit 0)
      final netlist against synthesis with a planted fault: exit 1: NOT-EQUIVALENT (exit 1)
 
+* ``make equivalence-chain`` on the base first proved 3 of its 4 links and
+  failed the last: the proof netlist step read ``final/dbf_final.odb`` from
+  the project's folder instead of the flow's, since a stage named with a
+  slash was taken as a path (a late change's stages are named so). With
+  that step reading a base stage from the flow folder first (commit
+  after 91d3938, in ``tools/``), the chain and change B's proofs ran again
+  in the same clone:
+
+  .. code-block:: text
+
+     RTL against synth: exit 0, 22 s, 4 threads: EQUIVALENT (exit 0)
+     6_detail_place against synth: exit 0, 2 s, 4 threads: EQUIVALENT (exit 0)
+     10_detail_route against 6_detail_place: exit 0, 3 s, 4 threads: EQUIVALENT (exit 0)
+     final/dbf_final against 10_detail_route: exit 0, 3 s, 4 threads: EQUIVALENT (exit 0)
+     equivalence chain: 4 of 4 links proved
+     RTL against build/eco/eco/flow/synth/dbf_synth: exit 0, 18 s, 4 threads: EQUIVALENT (exit 0)
+     build/eco/eco/flow/final/dbf_final against build/eco/eco/flow/synth/dbf_synth: exit 0, 3 s, 4 threads: EQUIVALENT (exit 0)
+
+  The chain's fault test (``make equivalence-fault``) was not run on this
+  layout.
+
 Not run: change A's own sign-off configuration as a whole run
-(``make signoff-eco_a``), the kit's extra DRC rules and the density check,
-and, unless recorded below, the base's own chain of equivalence proofs
-(``make equivalence-chain``, runs/equiv-1.rst) on this layout, where
-sign-off's equiv and rtl checks passed. The
-commits after 91d3938 on main change only run records and documents.
+(``make signoff-eco_a``), the kit's extra DRC rules and the density check.
+The commits after 91d3938 on main change run records, documents and the
+proof netlist step above; the sign-off run does not use that step.
