@@ -187,7 +187,7 @@ After the run, in the same clone:
   the project's folder instead of the flow's, since a stage named with a
   slash was taken as a path (a late change's stages are named so). With
   that step reading a base stage from the flow folder first (commit
-  after 91d3938, in ``tools/``), the chain and change B's proofs ran again
+  56b15ac, in ``tools/``), the chain and change B's proofs ran again
   in the same clone:
 
   .. code-block:: text
