@@ -1,7 +1,8 @@
 // Four-phase register port. A request is captured on reg_clk with its write flag, address and
 // data and passed to clk as a level, clk performs the access once on its rising edge, and a done
-// level returns to raise reg_ack. Each reset is also synchronized into the other domain and holds
-// the handshake there, so a request still held when either reset releases is served once.
+// level returns to raise reg_ack. rst_n clears the handshake on both sides at once, and reg_rst_n
+// reaches it through a synchronizer, so that no reset changes, between two clock edges, the next
+// state of a flip-flop that keeps its value through that reset.
 module dbf_regport (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -31,17 +32,17 @@ module dbf_regport (
 
   logic reg_reset_n;
   logic core_reset_n;
-  logic return_reset_n;
+  logic reg_hold_n;
+  logic ack_reset_n;
   logic done_seen;
   logic request;
   logic start;
   logic finish;
   logic acknowledge;
+  logic acked;
   logic abandoned;
   logic core_reset;
   logic irq_enable_seen;
-  logic reg_reset_clk_n;
-  logic handshake_reset_n;
   logic request_seen;
   logic request_taken;
   logic done_level;
@@ -61,44 +62,64 @@ module dbf_regport (
     .rst_n_out(core_reset_n)
   );
 
-  // A done on its way back is dropped when clk is reset, so reg_ack cannot rise for an access
-  // that the reset has undone; the request stays up and is served again after the release.
-  assign return_reset_n = reg_reset_n & core_reset_n;
+  // reg_rst_n once more through a synchronizer, so that it holds the handshake from an edge of
+  // reg_clk: reg_hold_n follows reg_reset_n two edges later.
+  dbf_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_reg_hold_sync (
+    .clk(reg_clk),
+    .rst_n(core_reset_n),
+    .d(reg_reset_n),
+    .q(reg_hold_n)
+  );
 
+  // reg_ack falls with either reset; nothing in the block reads it
+  assign ack_reset_n = reg_reset_n & core_reset_n;
+
+  // Done level into reg_clk
   dbf_sync u_done_sync (
     .clk(reg_clk),
-    .rst_n(return_reset_n),
+    .rst_n(core_reset_n),
     .d(done_level),
     .q(done_seen)
   );
 
   // Request and acknowledge
-  assign start = reg_req && !request && !reg_ack && !done_seen;
+  // acked is reg_ack as the handshake sees it. reg_hold_n clears it, so a request still held after
+  // reg_rst_n looks new.
+  assign start = reg_req && reg_hold_n && !request && !acked && !done_seen;
   assign finish = request && done_seen;
-  assign acknowledge = finish && reg_req && !abandoned;
+  assign acknowledge = finish && reg_req && reg_hold_n && !abandoned;
 
-  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
-    if (!reg_reset_n) begin
+  always_ff @(posedge reg_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      acked <= 1'b0;
     end else begin
       if (start || finish) begin
         request <= start;
       end
-      if (acknowledge || !reg_req) begin
-        reg_ack <= acknowledge;
+      if (acknowledge || !reg_req || !reg_hold_n) begin
+        acked <= acknowledge;
       end
     end
   end
 
-  // A reg_rst_n that drops reg_ack before the host has lowered reg_req makes the held request
-  // look new, so it is served again. The host then lowers reg_req while that repeat is in
-  // flight; the repeat completes without an acknowledge, which belongs to the next request.
-  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
-    if (!reg_reset_n) begin
+  always_ff @(posedge reg_clk or negedge ack_reset_n) begin
+    if (!ack_reset_n) begin
+      reg_ack <= 1'b0;
+    end else if (acknowledge || !reg_req) begin
+      reg_ack <= acknowledge;
+    end
+  end
+
+  // A request that the host lowers, or that reg_rst_n holds, before it is done still completes in
+  // clk, but without an acknowledge, which would belong to the next request.
+  always_ff @(posedge reg_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       abandoned <= 1'b0;
-    end else if (start || finish || !reg_req) begin
-      abandoned <= request && !finish && !reg_req;
+    end else if (start || finish || !reg_req || !reg_hold_n) begin
+      abandoned <= request && !finish && (!reg_req || !reg_hold_n);
     end
   end
 
@@ -142,27 +163,18 @@ module dbf_regport (
     end
   end
 
-  // clk side of the handshake, held by either reset
-  dbf_reset_sync u_reg_reset_clk (
-    .clk(clk),
-    .rst_n_in(reg_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(reg_reset_clk_n)
-  );
-
-  assign handshake_reset_n = rst_n_sync & reg_reset_clk_n;
-
+  // clk side of the handshake
   dbf_sync u_request_sync (
     .clk(clk),
-    .rst_n(handshake_reset_n),
+    .rst_n(rst_n_sync),
     .d(request),
     .q(request_seen)
   );
 
   assign access = request_seen && !request_taken;
 
-  always_ff @(posedge clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
       request_taken <= 1'b0;
       done_level <= 1'b0;
     end else begin
