@@ -164,9 +164,9 @@ into the other domain, where it holds the register handshake.
 
 At power-up we assert both resets together with both clocks running, hold
 them for at least three ``reg_clk`` cycles, release ``reg_rst_n``, then
-release ``rst_n``. This is the order the testbench runs. The clocks must run
-while ``rst_n`` is low, because the datapath's clock gate opens during the
-reset so that its registers see clock edges.
+release ``rst_n``. This is the order the testbench runs. No clock edge is
+needed while a reset is low, and a pulse of 10 ns or more is enough at any
+``clk`` rate.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,8 @@ The cores must follow the ordering rules of the interface document
 * CORES changes only while STATUS.IDLE is 1, and a write at another time
   leaves CORES as it was. Every change of CORES restarts the row sequence,
   so the cores must start a new picture with core 0 at row 0.
+* Every picture must be sent whole. A picture cut short is cleared only by
+  ``rst_n``, with the cores reset too.
 
 Port budgets
 ------------

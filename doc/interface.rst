@@ -361,9 +361,16 @@ With ``N`` cores (``CTRL.CORES`` + 1), core ``c`` sends pair rows ``c``,
 ``c+N``, ``c+2N`` and so on, each row from column 0 to ``W``-1. Rows are
 counted as one sequence across pictures: after the last row of a picture,
 the next row in sequence is row 0 of the next picture. A sequence starts at
-row 0 of a picture with core 0, after ``rst_n`` and after every write of
-``CTRL.CORES``; both restart the block's row and column counters. The cores
-must be reset together with ``rst_n`` and must start a new picture after it.
+row 0 of a picture with core 0, after ``rst_n`` and after every write that
+changes ``CTRL.CORES``; both restart the block's row and column counters. A
+write of the same value restarts nothing. The cores must be reset together
+with ``rst_n`` and must start a new picture after it.
+
+Every picture must be sent whole. If the cores stop in the middle of a
+picture, a pair can wait in its slot for an upper-right neighbour that never
+comes. STATUS.IDLE then stays 0, a CORES write is ignored and ENABLE frees
+nothing, so a picture cut short is cleared only by ``rst_n``, with the cores
+reset too.
 
 Egress link
 -----------
@@ -377,9 +384,13 @@ layout as the ingress. Its samples are at columns ``4*out_x`` to
 every picture is sent exactly once, after all filtering that touches it. The
 order of blocks is free within these rules, and the picture tag tells
 pictures apart. A picture's last blocks can be sent after the first blocks of
-the next picture. After ``rst_n`` and after a write of ``CTRL.CORES`` that
-takes effect, the first block sent belongs to pair (0, 0) of the first
-picture, the first pair of core 0.
+the next picture. The rows in progress are consecutive and number at most N
+(``CTRL.CORES`` + 1), and a row's blocks enter the egress before the next
+row of the same core starts, so blocks of up to N consecutive pictures can
+be open together: four, with four cores and pictures one pair row high. The
+tags of any N consecutive pictures must differ. After ``rst_n`` and after a
+write that changes ``CTRL.CORES``, the first block sent belongs to pair
+(0, 0) of the first picture, the first pair of core 0.
 
 Register port
 -------------
@@ -396,8 +407,13 @@ acknowledge are each synchronized into the other clock domain, so an access
 is counted in cycles of both clocks. A host that raises ``reg_req`` at a
 ``reg_clk`` edge sees ``reg_ack`` high about four ``reg_clk`` cycles and four
 ``clk`` cycles later, which is the fifth edge with ``clk`` at 135 MHz and the
-eighth or ninth with ``clk`` at the reference rate. ``reg_ack`` falls at the
-first ``reg_clk`` edge after ``reg_req`` falls.
+eighth or ninth with ``clk`` at the reference rate. A request cannot start
+until the previous access's done level has cleared, about three ``clk``
+cycles and two ``reg_clk`` cycles after the previous ``reg_ack`` rises. A
+request raised in the cycle after ``reg_ack`` falls is therefore acknowledged
+one edge later at the reference rate (the tenth), and later still with
+``clk`` slower than ``reg_clk``. ``reg_ack`` falls at the first ``reg_clk``
+edge after ``reg_req`` falls.
 
 Registers
 ~~~~~~~~~
@@ -425,7 +441,7 @@ return 0 and writes to them are ignored. Reserved bits read 0.
      - 2:1
      - RW
      - 0
-     - CORES: number of cores minus one. A write that changes it takes effect only while STATUS.IDLE is 1 and is otherwise ignored. Every write that takes effect restarts the row sequence.
+     - CORES: number of cores minus one. A write that changes it takes effect only while STATUS.IDLE is 1 and is otherwise ignored. Every write that changes it restarts the row sequence, and a write of the same value restarts nothing.
    * - 1
      - STATUS
      - 0
@@ -472,7 +488,8 @@ return 0 and writes to them are ignored. Reserved bits read 0.
 ``reg_irq`` is high while ``(STATUS & IRQ_ENABLE) & 0x6`` is not zero. CTRL,
 IRQ_ENABLE and PAIR_COUNT are in the ``clk`` domain and are reset by
 ``rst_n``. Writing CTRL.ENABLE to 0 stops the block from accepting beats and
-from starting pairs; pairs already started are finished and sent.
+from starting pairs. Up to three pairs already started are finished and
+sent, and their credits can return after the write's ``reg_ack``.
 
 Resets
 ------

@@ -268,7 +268,10 @@ written into the slot's left context (``x`` < ``W``-1) or sent to the egress,
 and the bottom staging register is written to words ``2x`` and ``2x+1``. The
 pair is then fully filtered and the scheduler is told. The sequencer accepts
 the next start while the current pair is still in its vertical phase (a
-one-entry start buffer).
+one-entry start buffer), and the scheduler holds its pick in a start
+register until that buffer is free. Up to three started pairs can therefore
+hold their slots at once: the one being read, the one in the start buffer
+and the one in the scheduler's start register.
 
 Block store
 ~~~~~~~~~~~
