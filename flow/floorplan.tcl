@@ -110,8 +110,16 @@ create_blockage -region [list [expr {$pair_right - $capture_reach}] [expr {$core
 # Rows and keep-outs
 # The clock corridor between the two macro columns holds no rows, and is left to the trunk's wires.
 set corridor [list [expr {$corridor_left - $halo_back}] $core_bottom [expr {$east_column + $halo_back}] $pair_top]
-# Row pieces too narrow to meet straps of both nets are removed, among them the corridor and the gaps between pairs.
+# Row pieces too narrow to meet straps of both nets are removed, among them the gaps between pairs, and then
+# those in the corridor, which is wider than that.
 cut_rows -halo_width_x $halo_pins -halo_width_y $halo_pins -row_min_width [expr {$strap_pitch + $strap_width}]
+lassign $corridor corridor_x1 - corridor_x2
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [microns $corridor_x1] && [$box xMax] <= [microns $corridor_x2]} {
+        odb::dbRow_destroy $row
+    }
+}
 add_back_halos [list $corridor]
 
 # Pins

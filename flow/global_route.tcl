@@ -21,11 +21,21 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+set block [ord::get_db_block]
+set first_markers [$block findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations -verbose
 
 # The incremental route keeps the first route's wires and can leave a track or two of overflow beside the
-# repaired nets, so the whole design is routed once more.
-global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $reports/9_global_route_congestion.rpt -verbose
+# repaired nets, which it marks. Only then is the whole design routed once more, since a new route of a clean
+# design can leave a track of its own.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+    global_route -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $reports/9_global_route_congestion.rpt -verbose
+}
 
 # Antenna diodes on the global routes, so that detailed routing starts with them in place
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

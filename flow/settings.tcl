@@ -67,8 +67,9 @@ set pair_buffer_channel_nets [expr {4 * 32 + 4 * 8 + 4 * 4 + 16}]
 
 # The ingress writer sits at the channel's west mouth, about 1,000 cells at 60% density.
 set ingress_width 150.0
-# The corridor carries the trunk and the wires between the channel and the band: 30 and 40 um overflowed.
-set clock_corridor 50.0
+# The corridor carries the trunk and the wires between the channel and the band: 30 and 40 um overflowed, and
+# 50 um left 3 tracks where it meets the upper row (runs/route-4.rst).
+set clock_corridor 57.6
 
 # Power grid
 # TopMetal1 straps alternate VDD and VSS, so every row piece wider than one pitch and a strap meets both nets.
@@ -106,7 +107,8 @@ set south_pins {rst_n reg_clk reg_rst_n test_mode scan_en scan_in scan_out reg_r
 set clock_pin clk
 
 # Placement
-set place_density 0.50
+# At 0.50 the global route kept a track of overflow beside a line-buffer macro (runs/route-4.rst).
+set place_density 0.48
 # Capture of SRAM read data: gates between pin and flop, and the reach of the region around the east mouth
 set capture_depth 3
 set capture_reach 200.0
