@@ -622,8 +622,8 @@ module dbf_tb;
   always @(posedge reg_req)
     acks_this_request = 0;
 
-  // A request held through reg_rst_n is acknowledged again after the release, so it counts as new.
-  always @(negedge reg_rst_n) begin
+  // A request held through either reset is acknowledged again after the release, so it counts as new.
+  always @(negedge reg_rst_n or negedge rst_n) begin
     acks_this_request = 0;
     last_read_valid = 0;
   end
@@ -1277,39 +1277,40 @@ module dbf_tb;
   endtask
 
   // rst_n across a register request
-  // The host holds the request through the pulse. A request acknowledged before rst_n fell was done before
-  // the reset; any other is served once after the release and sees the registers as rst_n left them.
+  // The host holds the request through the pulse. rst_n drops reg_ack, so a request that the host still holds
+  // at the release, even one whose reg_ack had risen, is served once after it and sees the registers as rst_n
+  // left them. One that the host had lowered was done before the reset and is not done again.
   task automatic cut_by_core_reset(input int k, inout string outcomes);
     logic [31:0] value;
     string kind;
     bit write;
-    bit acked;
+    bit held;
     write = (k % 2) == 0;
     kind = "read";
     if (write)
       kind = "write";
     reg_write(CTRL, 32'h2);
     reg_write(IRQ_ENABLE, 32'h6);
-    acked = 0;
+    held = 0;
     fork
       reg_access(write, write ? IRQ_ENABLE : CTRL, 32'h4, value);
       begin
         @(posedge reg_req);
         #(CORE_CUT_OFFSETS[k]);
-        acked = (acks_this_request != 0);
         rst_n = 0;
         clear_link();
         #(CORE_CUT_WIDTHS[k]);
+        held = (reg_req === 1'b1);
         rst_n = 1;
       end
     join
-    if (!write && value !== (acked ? 32'h2 : 32'h0))
+    if (!write && value !== (held ? 32'h0 : 32'h2))
       report_error($sformatf("CTRL read %08h, cut by a %0.1f ns rst_n %0.1f ns after reg_req, expected %08h",
-                             value, CORE_CUT_WIDTHS[k], CORE_CUT_OFFSETS[k], acked ? 32'h2 : 32'h0));
-    reg_expect(IRQ_ENABLE, '1, (write && !acked) ? 32'h4 : 32'h0,
+                             value, CORE_CUT_WIDTHS[k], CORE_CUT_OFFSETS[k], held ? 32'h0 : 32'h2));
+    reg_expect(IRQ_ENABLE, '1, (write && held) ? 32'h4 : 32'h0,
                $sformatf("IRQ_ENABLE after a %s cut by rst_n %0.1f ns after reg_req", kind, CORE_CUT_OFFSETS[k]));
     reg_expect(CTRL, '1, 32'h0, "CTRL after rst_n");
-    outcomes = {outcomes, acked ? " before" : " after"};
+    outcomes = {outcomes, held ? " after" : " before"};
 
     // request in the first reg_clk cycle after a release
     @(posedge reg_clk);
@@ -1500,7 +1501,7 @@ module dbf_tb;
       "reg_reset": begin
         in_gap_percent = 30;
         out_mode = 1;
-        out_ready_percent = 50;
+        out_ready_percent = 35;
         random_arbiter = 1;
         run_reg_reset();
       end
@@ -1535,7 +1536,7 @@ module dbf_tb;
       "reference_clock": begin
         in_gap_percent = 30;
         out_mode = 1;
-        out_ready_percent = 40;
+        out_ready_percent = 30;
         random_arbiter = 1;
         run_reference_clock();
       end
