@@ -65,7 +65,7 @@
       "+test=boundary",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reset_crossing",
       "+test=regs",
       "+test=core_change",
       "+test=mixed",

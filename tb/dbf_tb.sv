@@ -25,6 +25,10 @@ module dbf_tb;
   localparam real REG_CUT_STEP = 12.0;
   localparam real REG_CUT_WIDTHS [7] = '{10.0, 27.0, 14.0, 41.0, 19.0, 66.0, 110.0};
 
+  // reset crossing cuts
+  localparam real CROSSING_LEAD = 0.4;
+  localparam real CROSSING_WIDTHS [3] = '{10.0, 45.0, 160.0};
+
   localparam int CTRL = 0;
   localparam int STATUS = 1;
   localparam int IRQ_ENABLE = 2;
@@ -161,6 +165,17 @@ module dbf_tb;
   bit last_read_valid = 0;
   longint reg_accesses = 0;
 
+  // reset crossing monitors
+  bit design_watched = 0;
+  bit next_state_checks_on = 0;
+  int next_state_changes = 0;
+  bit cycle_aimed_at = 0;
+  longint accesses_taken = 0;
+  longint restart_pulses = 0;
+  longint acks_seen = 0;
+  int crossing_changes = 0;
+  int crossing_cuts = 0;
+
   // random numbers
   logic [31:0] random_state = 32'h2545F491;
 
@@ -206,13 +221,35 @@ module dbf_tb;
   endfunction
 
   // clocks
-  // The reference clock run keeps its own period, because sign-off adds the stated one to every run.
+  // The reference clock test keeps its own period, because sign-off adds the stated one to every run.
+  function automatic real test_period(string name);
+    real period;
+    period = 7.407;
+    void'($value$plusargs("period_ns=%f", period));
+    if (name == "reference_clock")
+      period = REFERENCE_PERIOD;
+    return period;
+  endfunction
+
+  // tests of one run
+  function automatic void split_tests(string names, ref string tests [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
-    string name;
+    string names;
+    string tests [$];
     clk = 0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    if ($value$plusargs("test=%s", name) && name == "reference_clock")
-      period_ns = REFERENCE_PERIOD;
+    if (!$value$plusargs("test=%s", names))
+      names = "";
+    split_tests(names, tests);
+    period_ns = test_period(tests[0]);
     if (period_ns < 1.0 || period_ns > 100.0)
       finish_fail($sformatf("period_ns %f out of range", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -629,6 +666,7 @@ module dbf_tb;
   end
 
   always @(posedge reg_ack) begin
+    acks_seen++;
     if (reg_checks_on) begin
       if (reg_req !== 1'b1)
         report_error("reg_ack rose without reg_req");
@@ -847,6 +885,8 @@ module dbf_tb;
     end
     if (blocks_checked == 0)
       report_error("no egress block was checked");
+    if (next_state_changes != 0)
+      report_error($sformatf("%0d next-state changes between clock edges in the run", next_state_changes));
     $display("test %s: %0d blocks and %0d words checked, %0d beats sent, %0d register accesses, %0d errors",
              test_name, blocks_checked, words_checked, beats_sent, reg_accesses, error_count);
     if (error_count == 0) begin
@@ -1445,17 +1485,219 @@ module dbf_tb;
     finish_case(case_pairs);
   endtask
 
+  // reset crossings
+  // Accesses, restarts and the cycle of each reset fall come from the bound checkers. Without them, as on a
+  // netlist, the checks that need these are left out.
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    clear_link();
+    wait_cycles(4);
+    #1.3;
+    rst_n = 1;
+  endtask
+
+  // write dropped with a reset
+  // The host lowers reg_req at the first reg_clk edge after the fall. After a short reg_rst_n that edge can
+  // come after the release; the request is still not served again, because reg_hold_n is low by then.
+  task automatic write_dropped_by_reset(input int address, input logic [31:0] data);
+    @(posedge reg_clk);
+    reg_req <= 1;
+    reg_we <= 1;
+    reg_addr <= 6'(address);
+    reg_wdata <= data;
+    if (address == CTRL && data[0])
+      enable_requested = 1;
+    wait (rst_n === 1'b0 || reg_rst_n === 1'b0);
+    @(posedge reg_clk);
+    reg_req <= 0;
+  endtask
+
+  // reset fall in the cycle aimed at
+  // Edges are counted from reg_req: access is high after the second clk edge that follows the first reg_clk
+  // edge, and finish after the second reg_clk edge that follows the fourth clk edge. Each count starts 1 ps
+  // late, because an edge in the same time step still samples the old value.
+  task automatic drop_reset_in_cycle(input bit core_cut, input real width);
+    @(posedge reg_req);
+    @(posedge reg_clk);
+    #0.001;
+    repeat (2) @(posedge clk);
+    if (core_cut) begin
+      repeat (2) @(posedge clk);
+      #0.001;
+      repeat (2) @(posedge reg_clk);
+      #(2.0 * REG_HALF_PERIOD - CROSSING_LEAD);
+      rst_n = 0;
+      clear_link();
+    end else begin
+      #(period_ns - CROSSING_LEAD);
+      reg_rst_n = 0;
+    end
+    #(width);
+  endtask
+
+  // one write cut by a reset
+  task automatic cut_write(input bit core_cut, input bit held, input int address, input logic [31:0] old_value,
+                           input logic [31:0] new_value, input real width);
+    string what;
+    string mode;
+    string reset_name;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint accesses_before;
+    longint accesses_of_write;
+    longint accesses_at_release;
+    longint restarts_before;
+    longint acks_at_release;
+    int changes_before;
+    bit landed;
+    crossing_cuts++;
+    mode = "dropped";
+    if (held)
+      mode = "held";
+    reset_name = "reg_rst_n";
+    if (core_cut)
+      reset_name = "rst_n";
+    what = $sformatf("%s write of %08h to address %0d cut by a %0.1f ns %s at %0.3f ns clk", mode, new_value, address,
+                     width, reset_name, period_ns);
+
+    // old value
+    // A STATUS write clears the bits of new_value. CORE_RESET is set here for a reg_rst_n cut, any other bit
+    // by the caller.
+    if (address == STATUS) begin
+      if (!core_cut && new_value[1])
+        pulse_core_reset();
+    end else begin
+      reg_write(address, old_value);
+      reg_expect(address, '1, old_value, {"before the ", what});
+    end
+    repeat (6) @(posedge reg_clk);
+    accesses_before = accesses_taken;
+    restarts_before = restart_pulses;
+    changes_before = next_state_changes;
+    cycle_aimed_at = 0;
+
+    // cut
+    fork
+      if (held)
+        reg_write(address, new_value);
+      else
+        write_dropped_by_reset(address, new_value);
+      begin
+        drop_reset_in_cycle(core_cut, width);
+        if (core_cut && reg_req === 1'b1 && reg_addr == CTRL && reg_wdata[0])
+          enable_requested = 1;
+        accesses_at_release = accesses_taken;
+        acks_at_release = acks_seen;
+        if (core_cut)
+          rst_n = 1;
+        else
+          reg_rst_n = 1;
+      end
+    join
+    repeat (16) @(posedge reg_clk);
+    if (design_watched && !cycle_aimed_at)
+      report_error({core_cut ? "finish" : "access", " not high when the reset fell: ", what});
+
+    // services after the release
+    if (acks_seen - acks_at_release != longint'(held))
+      report_error($sformatf("%0d acknowledges after the release, expected %0d: %s", acks_seen - acks_at_release,
+                             held, what));
+    if (design_watched && accesses_taken - accesses_at_release != longint'(held))
+      report_error($sformatf("%0d accesses after the release, expected %0d: %s", accesses_taken - accesses_at_release,
+                             held, what));
+
+    // whole or not at all
+    accesses_of_write = accesses_taken - accesses_before;
+    reg_read(address, value);
+    if (design_watched)
+      landed = (accesses_of_write != 0);
+    else
+      landed = (address == STATUS) ? (value & new_value) == 32'h0 : value == new_value;
+    if (address == STATUS)
+      expected = (held || (landed && !core_cut)) ? 32'h0 : new_value;
+    else if (core_cut)
+      expected = held ? new_value : 32'h0;
+    else
+      expected = landed ? new_value : old_value;
+    if (address == STATUS && (value & new_value) !== expected)
+      report_error($sformatf("STATUS %08h after the %s, %0d accesses taken, expected %08h under mask %08h", value,
+                             what, accesses_of_write, expected, new_value));
+    else if (address != STATUS && value !== expected)
+      report_error($sformatf("address %0d read %08h after the %s, %0d accesses taken, expected %08h", address, value,
+                             what, accesses_of_write, expected));
+    if (design_watched && address == CTRL && restart_pulses - restarts_before != longint'(landed))
+      report_error($sformatf("%0d restart pulses with the %s, expected %0d", restart_pulses - restarts_before, what,
+                             landed));
+    if (next_state_changes != changes_before) begin
+      report_error($sformatf("%0d next-state changes between clock edges with the %s", next_state_changes - changes_before,
+                             what));
+      crossing_changes += next_state_changes - changes_before;
+    end
+  endtask
+
+  task automatic cut_writes(input bit core_cut);
+    foreach (CROSSING_WIDTHS[w])
+      for (int held = 0; held < 2; held++) begin
+        cut_write(core_cut, held, CTRL, 32'h6, 32'h1, CROSSING_WIDTHS[w]);
+        cut_write(core_cut, held, IRQ_ENABLE, 32'h0, 32'h6, CROSSING_WIDTHS[w]);
+        cut_write(core_cut, held, STATUS, 32'h0, 32'h2, CROSSING_WIDTHS[w]);
+      end
+  endtask
+
+  // reset crossing test
+  // The host drives the port only at reg_clk edges here, so that the checkers see the design's own changes.
+  task automatic run_reset_crossing();
+    load_case("small");
+    power_up();
+    check_reset_values();
+    next_state_checks_on = 1;
+    if (!design_watched)
+      $display("reset crossing: no next-state checker in the design, so accesses, restarts and next states go unchecked");
+
+    // full rate
+    $display("reset crossing: clk %0.3f ns", period_ns);
+    cut_writes(0);
+    cut_writes(1);
+
+    // reference rate
+    period_ns = REFERENCE_PERIOD;
+    wait_cycles(4);
+    $display("reset crossing: clk %0.3f ns", period_ns);
+    cut_writes(0);
+    cut_writes(1);
+    $display("reset crossing: %0d writes cut, %0d accesses taken, %0d restart pulses, %0d next-state changes between edges",
+             crossing_cuts, accesses_taken, restart_pulses, crossing_changes);
+    next_state_checks_on = 0;
+
+    // pair stream after the cuts
+    reset_core_domain();
+    load_case("small");
+    configure(case_cores);
+    start_traffic();
+    wait_case_done();
+    finish_case(case_pairs);
+  endtask
+
   // run selection
-  initial begin
+  // A run may name several tests, separated by commas, which follow one another from power-up in one
+  // simulation. Each starts with its own clock period, link and egress settings and random numbers.
+  task automatic run_test(input string name);
     int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
+    test_name = name;
+    random_state = 32'h2545F491;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) ^ 32'h2545F491;
     for (int i = 0; i < test_name.len(); i++)
       random_state = random_state ^ (32'(test_name.getc(i)) << (i % 24));
     if (random_state == 0)
       random_state = 1;
+    period_ns = test_period(name);
+    in_gap_percent = 0;
+    random_arbiter = 0;
+    out_mode = 0;
+    out_ready_percent = 100;
     rst_n = 1;
     reg_rst_n = 1;
     case (test_name)
@@ -1540,8 +1782,194 @@ module dbf_tb;
         random_arbiter = 1;
         run_reference_clock();
       end
+      "reset_crossing": begin
+        in_gap_percent = 10;
+        out_mode = 1;
+        out_ready_percent = 80;
+        random_arbiter = 1;
+        run_reset_crossing();
+      end
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
+  endtask
+
+  initial begin
+    string names;
+    string tests [$];
+    if (!$value$plusargs("test=%s", names))
+      names = "";
+    split_tests(names, tests);
+    foreach (tests[t])
+      run_test(tests[t]);
+    test_name = names;
     end_run();
   end
 endmodule
+
+// next-state watch of one flip-flop
+// A change of its D input needs a rising clock edge or an active clear in the same time step. The verdict
+// waits 1 ps, so that either counts in whatever order the simulator ran them.
+module dbf_next_state_watch #(
+  parameter int WIDTH = 1
+) (
+  input logic             clock,
+  input logic             clear_n,
+  input logic [WIDTH-1:0] next
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  realtime rise_time = -1.0;
+  realtime clear_time = -1.0;
+  realtime change_time;
+  bit cleared;
+  int changes = 0;
+
+  always @(posedge clock)
+    rise_time = $realtime;
+
+  always @(negedge clear_n)
+    clear_time = $realtime;
+
+  always @(next) begin
+    change_time = $realtime;
+    cleared = (clear_n !== 1'b1);
+    #0.001;
+    if (dbf_tb.next_state_checks_on && !cleared && clear_n === 1'b1 && rise_time != change_time
+        && clear_time != change_time) begin
+      changes++;
+      dbf_tb.next_state_changes++;
+      if (changes <= 5)
+        $display("ERROR at %0.3f ns: D input of %m changed with no rising edge of its clock and its clear inactive",
+                 change_time);
+    end
+  end
+endmodule
+
+// register block checker
+module dbf_regs_next_state_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       access,
+  input logic       we,
+  input logic [5:0] addr,
+  input logic [2:0] wdata,
+  input logic       idle,
+  input logic       enable,
+  input logic [1:0] cores,
+  input logic       restart,
+  input logic [2:1] irq_enable,
+  input logic       core_reset_clear
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic ctrl_write;
+  logic irq_enable_write;
+  logic cores_change;
+
+  // Write decode
+  assign ctrl_write = access && we && addr == 6'd0;
+  assign irq_enable_write = access && we && addr == 6'd2;
+  assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
+
+  dbf_next_state_watch u_enable (.clock(clk), .clear_n(rst_n), .next(ctrl_write ? wdata[0] : enable));
+  dbf_next_state_watch #(.WIDTH(2)) u_cores (.clock(clk), .clear_n(rst_n), .next(cores_change ? wdata[2:1] : cores));
+  dbf_next_state_watch u_restart (.clock(clk), .clear_n(rst_n), .next(cores_change));
+  dbf_next_state_watch #(.WIDTH(2)) u_irq_enable (
+    .clock(clk), .clear_n(rst_n), .next(irq_enable_write ? wdata[2:1] : irq_enable));
+  dbf_next_state_watch u_core_reset_clear (
+    .clock(clk), .clear_n(rst_n), .next(access ? (we && addr == 6'd1 && wdata[1]) : core_reset_clear));
+  dbf_next_state_watch u_done (.clock(clk), .clear_n(rst_n), .next(access));
+
+  // Accesses and restarts
+  always @(posedge clk) begin
+    if (access === 1'b1)
+      dbf_tb.accesses_taken++;
+    if (restart === 1'b1)
+      dbf_tb.restart_pulses++;
+  end
+endmodule
+
+// register port checker
+// The held request and read data have no reset and are watched while core_reset_n is high.
+module dbf_regport_next_state_check (
+  input logic        reg_clk,
+  input logic        reg_rst_n,
+  input logic        rst_n,
+  input logic        core_reset_n,
+  input logic        ack_reset_n,
+  input logic        reg_hold_n,
+  input logic        reg_req,
+  input logic        reg_we,
+  input logic [5:0]  reg_addr,
+  input logic [31:0] reg_wdata,
+  input logic        done_seen,
+  input logic        request,
+  input logic        acked,
+  input logic        abandoned,
+  input logic        reg_ack,
+  input logic        core_reset,
+  input logic        core_reset_clear,
+  input logic        access,
+  input logic        we,
+  input logic [5:0]  addr,
+  input logic [2:0]  wdata,
+  input logic [31:0] rdata,
+  input logic [31:0] reg_rdata
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic start;
+  logic finish;
+  logic acknowledge;
+
+  initial dbf_tb.design_watched = 1;
+
+  // Handshake terms
+  assign start = reg_req && reg_hold_n && !request && !acked && !done_seen;
+  assign finish = request && done_seen;
+  assign acknowledge = finish && reg_req && reg_hold_n && !abandoned;
+
+  dbf_next_state_watch u_request (
+    .clock(reg_clk), .clear_n(core_reset_n), .next((start || finish) ? start : request));
+  dbf_next_state_watch u_acked (
+    .clock(reg_clk), .clear_n(core_reset_n), .next((acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked));
+  dbf_next_state_watch u_abandoned (
+    .clock(reg_clk), .clear_n(core_reset_n),
+    .next((start || finish || !reg_req || !reg_hold_n) ? (request && !finish && (!reg_req || !reg_hold_n))
+                                                         : abandoned));
+  dbf_next_state_watch u_reg_ack (
+    .clock(reg_clk), .clear_n(ack_reset_n), .next((acknowledge || !reg_req) ? acknowledge : reg_ack));
+  dbf_next_state_watch u_core_reset (
+    .clock(reg_clk), .clear_n(core_reset_n), .next((finish && core_reset_clear) ? 1'b0 : core_reset));
+  dbf_next_state_watch #(.WIDTH(10)) u_held (
+    .clock(reg_clk), .clear_n(core_reset_n), .next(start ? {reg_we, reg_addr, reg_wdata[2:0]} : {we, addr, wdata}));
+  dbf_next_state_watch #(.WIDTH(32)) u_reg_rdata (
+    .clock(reg_clk), .clear_n(core_reset_n), .next((acknowledge && !we) ? rdata : reg_rdata));
+
+  // Cycle of each reset fall
+  always @(negedge reg_rst_n)
+    dbf_tb.cycle_aimed_at = access;
+
+  always @(negedge rst_n)
+    dbf_tb.cycle_aimed_at = finish;
+endmodule
+
+// Checkers bound only where NEXT_STATE_CHECK is defined, in a run of the simulator or of Verilator by hand:
+// the sign-off's bench must not reach inside the design, and a netlist has neither module.
+`ifdef NEXT_STATE_CHECK
+bind dbf_regs dbf_regs_next_state_check u_next_state_check (
+  .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .idle(idle), .enable(enable),
+  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear)
+);
+
+bind dbf_regport dbf_regport_next_state_check u_next_state_check (
+  .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .core_reset_n(core_reset_n), .ack_reset_n(ack_reset_n),
+  .reg_hold_n(reg_hold_n), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+  .done_seen(done_seen), .request(request), .acked(acked), .abandoned(abandoned), .reg_ack(reg_ack),
+  .core_reset(core_reset), .core_reset_clear(core_reset_clear), .access(access), .we(we), .addr(addr),
+  .wdata(wdata), .rdata(rdata), .reg_rdata(reg_rdata)
+);
+`endif
