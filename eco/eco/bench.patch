@@ -1,7 +1,7 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
-@@ -23,6 +23,10 @@
+@@ -37,6 +37,10 @@
    localparam int PAIR_COUNT = 3;
    localparam int VERSION = 4;
    localparam logic [31:0] VERSION_VALUE = 32'h0DBF0100;
@@ -12,7 +12,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
    // ports
    logic clk;
-@@ -173,6 +177,16 @@
+@@ -187,6 +191,16 @@
    logic [31:0] last_read_value = '0;
    bit last_read_valid = 0;
    longint reg_accesses = 0;
@@ -27,9 +27,9 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +  bit probe_rows [64];
 +  longint probe_blocks = 0;
  
-   // random numbers
-   logic [31:0] random_state = 32'h2545F491;
-@@ -450,6 +464,7 @@
+   // reset crossing monitors
+   bit design_watched = 0;
+@@ -501,6 +515,7 @@
              finish_fail($sformatf("case %s: stream of core %0d holds a header of core %0d", case_name,
                                    link_core, in_data[1:0]));
            credit_held[link_core] = 0;
@@ -37,7 +37,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
          end
          if (first_in_cycle < 0)
            first_in_cycle = cycle;
-@@ -458,6 +473,7 @@
+@@ -509,6 +524,7 @@
          beats_sent++;
          if (link_count == PAIR_BEATS) begin
            pair_end_cycle = cycle;
@@ -45,7 +45,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
            slot_pair[link_core] = next_beat[link_core] / PAIR_BEATS - 1;
            link_busy = 0;
            link_count = 0;
-@@ -536,12 +552,26 @@
+@@ -587,12 +603,26 @@
                               out_pic, component_name(component), out_x, out_y));
    endfunction
  
@@ -72,7 +72,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      if (!case_loaded) begin
        report_error($sformatf("egress block (pic %0d comp %0d x %0d y %0d) while no picture is expected",
                               out_pic, out_comp, out_x, out_y));
-@@ -670,8 +700,10 @@
+@@ -721,8 +751,10 @@
    end
  
    // register port handshake
@@ -82,9 +82,9 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 +    request_cycle = cycle;
 +  end
  
-   // A request held through reg_rst_n is acknowledged again after the release, so it counts as new.
-   always @(negedge reg_rst_n) begin
-@@ -690,6 +722,8 @@
+   // A request held through either reset is acknowledged again after the release, so it counts as new.
+   always @(negedge reg_rst_n or negedge rst_n) begin
+@@ -742,6 +774,8 @@
        if (acks_this_request != 0)
          report_error($sformatf("request to address %0d acknowledged a second time", reg_addr));
        acks_this_request++;
@@ -93,7 +93,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      end
    end
  
-@@ -1201,6 +1235,205 @@
+@@ -1255,6 +1289,205 @@
      reg_write(CTRL, control);
      reg_expect(CTRL, '1, control, "CTRL restored");
      reg_expect(PAIR_COUNT, '1, 32'(case_pairs), "PAIR_COUNT at the end");
@@ -299,7 +299,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    endtask
  
    task automatic run_reg_reset();
-@@ -1352,6 +1585,9 @@
+@@ -1406,6 +1639,9 @@
      expect_irq(0, "CORE_RESET cleared");
      start_traffic();
  
@@ -309,3 +309,91 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      // rst_n in mid-pair
      wait ((case_blocks >= 40 && link_busy && link_count >= 8 && link_count <= 40) || words_pending == 0);
      if (words_pending == 0)
+@@ -1877,6 +2113,28 @@
+       end
+   endtask
+ 
++  // ROW_ERR clears cut by reg_rst_n
++  // Each clear follows a restart of the row sequence and a probe pair in row 1, which sets ROW_ERR. The probe
++  // pairs follow the loaded case's pairs in core 0's stream, which are therefore passed over.
++  task automatic cut_row_error_clears();
++    for (int c = 0; c < 4; c++)
++      next_beat[c] = core_beats[c];
++    probe_mode = 1;
++    foreach (CROSSING_WIDTHS[w])
++      for (int held = 0; held < 2; held++) begin
++        wait_idle("probe pair before a ROW_ERR clear");
++        restart_rows(4);
++        restart_rows(1);
++        send_probe(0, 1, 2, 3);
++        reg_expect(STATUS, 32'h4, 32'h4, "STATUS.ROW_ERR after row 1 as the first pair of a sequence");
++        cut_write(0, held, STATUS, 32'h0, 32'h4, CROSSING_WIDTHS[w]);
++        reg_write(STATUS, 32'h4);
++      end
++    traffic_on = 0;
++    wait_idle("probe pairs after the ROW_ERR clears");
++    probe_mode = 0;
++  endtask
++
+   // reset crossing test
+   // The host drives the port only at reg_clk edges here, so that the checkers see the design's own changes.
+   task automatic run_reset_crossing();
+@@ -1891,6 +2149,7 @@
+     $display("reset crossing: clk %0.3f ns", period_ns);
+     cut_writes(0);
+     cut_writes(1);
++    cut_row_error_clears();
+ 
+     // reference rate
+     period_ns = REFERENCE_PERIOD;
+@@ -1898,6 +2157,7 @@
+     $display("reset crossing: clk %0.3f ns", period_ns);
+     cut_writes(0);
+     cut_writes(1);
++    cut_row_error_clears();
+     $display("reset crossing: %0d writes cut, %0d accesses taken, %0d restart pulses, %0d next-state changes between edges",
+              crossing_cuts, accesses_taken, restart_pulses, crossing_changes);
+     next_state_checks_on = 0;
+@@ -2090,18 +2350,22 @@
+   input logic [1:0] cores,
+   input logic       restart,
+   input logic [2:1] irq_enable,
+-  input logic       core_reset_clear
++  input logic       core_reset_clear,
++  input logic       row_error,
++  input logic       row_err
+ );
+   timeunit 1ns;
+   timeprecision 1ps;
+ 
+   logic ctrl_write;
+   logic irq_enable_write;
++  logic status_write;
+   logic cores_change;
+ 
+   // Write decode
+   assign ctrl_write = access && we && addr == 6'd0;
+   assign irq_enable_write = access && we && addr == 6'd2;
++  assign status_write = access && we && addr == 6'd1;
+   assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
+ 
+   dbf_next_state_watch u_enable (.clock(clk), .clear_n(rst_n), .next(ctrl_write ? wdata[0] : enable));
+@@ -2112,6 +2376,8 @@
+   dbf_next_state_watch u_core_reset_clear (
+     .clock(clk), .clear_n(rst_n), .next(access ? (we && addr == 6'd1 && wdata[1]) : core_reset_clear));
+   dbf_next_state_watch u_done (.clock(clk), .clear_n(rst_n), .next(access));
++  dbf_next_state_watch u_row_err (
++    .clock(clk), .clear_n(rst_n), .next((row_error || (status_write && wdata[2])) ? row_error : row_err));
+ 
+   // Accesses and restarts
+   always @(posedge clk) begin
+@@ -2193,7 +2459,8 @@
+ `ifdef NEXT_STATE_CHECK
+ bind dbf_regs dbf_regs_next_state_check u_next_state_check (
+   .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .idle(idle), .enable(enable),
+-  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear)
++  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear),
++  .row_error(row_error), .row_err(row_err)
+ );
+ 
+ bind dbf_regport dbf_regport_next_state_check u_next_state_check (
