@@ -159,8 +159,8 @@ Resets
 ------
 
 Both resets are active low. Each asserts asynchronously and is released by
-a two-flop synchronizer in its own domain, and each is also synchronized
-into the other domain, where it holds the register handshake.
+a two-flop synchronizer in its own domain. ``rst_n`` is also synchronized
+into ``reg_clk``, where it clears the register handshake.
 
 At power-up we assert both resets together with both clocks running, hold
 them for at least three ``reg_clk`` cycles, release ``reg_rst_n``, then
@@ -174,9 +174,9 @@ needed while a reset is low, and a pulse of 10 ns or more is enough at any
    * - Reset alone
      - What it does
    * - ``rst_n``
-     - Resets the ``clk`` domain: ingress (a pair in flight is dropped), all slots, the scheduler's counters, the datapath, the egress (blocks in it are lost), CTRL, IRQ_ENABLE and PAIR_COUNT. While it is low ``in_ready`` and ``out_valid`` are low and ``reg_ack`` does not rise. STATUS.CORE_RESET is set. After the release the block waits for CTRL.ENABLE and then returns one credit to each core.
+     - Resets the ``clk`` domain: ingress (a pair in flight is dropped), all slots, the scheduler's counters, the datapath, the egress (blocks in it are lost), CTRL, IRQ_ENABLE and PAIR_COUNT. While it is low ``in_ready``, ``out_valid`` and ``reg_ack`` are low. A request still held at the release is served once after it. STATUS.CORE_RESET is set. After the release the block waits for CTRL.ENABLE and then returns one credit to each core.
    * - ``reg_rst_n``
-     - Resets only the register handshake in the ``reg_clk`` domain: ``reg_ack`` falls and stays low. A request in progress is completed once or not at all, and a request still held at the release is served once. Registers, filtering and egress are not affected.
+     - Resets only the register handshake in the ``reg_clk`` domain: ``reg_ack`` falls and stays low. A request in progress is completed once without an acknowledge, and a request still held at the release is served once. Registers, filtering and egress are not affected.
 
 Rules for the cores
 -------------------

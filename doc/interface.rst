@@ -504,22 +504,25 @@ two more edges after the release. A pulse of 10 ns or more is enough at any
 ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
 was being received), all slots, the scheduler's counters, the datapath, the
 egress and the registers CTRL, IRQ_ENABLE and PAIR_COUNT. Blocks that were in
-the egress are lost. While ``rst_n`` is low ``in_ready`` and ``out_valid`` are
-low and ``reg_ack`` does not rise. A register request that is still held
-when ``rst_n`` is released is served once, after the release. STATUS.CORE_RESET
-is set. After the release the block waits for CTRL.ENABLE (which ``rst_n``
-cleared) and then returns the four credits.
+the egress are lost. While ``rst_n`` is low ``in_ready``, ``out_valid`` and
+``reg_ack`` are low, and a ``reg_ack`` that was high falls. A register
+request that the host still holds when ``rst_n`` is released is served once
+after the release and acknowledged then, even if it had been acknowledged
+before ``rst_n`` fell. A request that the host lowered before the release is
+not done again. STATUS.CORE_RESET is set. After the release the block waits
+for CTRL.ENABLE (which ``rst_n`` cleared) and then returns the four credits.
 
 ``reg_rst_n`` alone resets the register port's handshake in the ``reg_clk``
-domain: ``reg_ack`` falls, and a request in progress is either completed
-once or not at all (a write may or may not have taken effect). A request
-that was already served, whose ``reg_ack`` the reset dropped while the host
-still held ``reg_req``, looks new after the release and is served once more,
-so a write-1-to-clear repeated this way also clears an event that came in
-between. The register
+domain. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is low. A
+request in progress is completed once without an acknowledge, so a write
+takes effect whole. So is a request raised within two ``reg_clk`` edges
+after ``reg_rst_n`` falls. A request that the host holds when ``reg_rst_n``
+is released is served once after the release, even if it was already
+served, so a write-1-to-clear repeated this way also clears an event that
+came in between. The port takes it two ``reg_clk`` cycles later than after
+``rst_n``, and only once a request in progress has completed. The register
 contents, the filtering and the egress are not affected. The held address
-and data flip-flops have no reset. While ``reg_rst_n`` is low ``reg_ack``
-stays low. A request held when ``reg_rst_n`` is released is served once.
+and data flip-flops have no reset.
 
 Where requests meet
 -------------------

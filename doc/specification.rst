@@ -411,26 +411,42 @@ and 1 in shift). The layout steps leave both free, so that the reset bypass,
 the shift paths and the ``scan_en`` tree are timed and repaired too.
 
 Each reset asserts asynchronously and is released by ``dbf_reset_sync`` in its
-own domain; each is also synchronized into the other domain, where it holds
-the handshake. ``test_mode`` bypasses the reset synchronizers and holds the
+own domain. ``rst_n`` is also synchronized into ``reg_clk``, where it clears
+the register port's handshake and sets CORE_RESET; ``reg_rst_n`` does not
+reach ``clk``. ``test_mode`` bypasses the reset synchronizers and holds the
 SRAM enables off.
 
+A reset must not change, between two edges of a clock, the next state of a
+flip-flop on that clock that keeps its value through the reset. Such a
+flip-flop would take the old value, the new one or neither, each on its own,
+which zero-delay simulation never shows. The register port keeps to this
+rule as follows:
+
+* ``rst_n`` clears both sides of the handshake at once. In ``reg_clk`` that
+  is the request, its acknowledge state, the abandoned flag, the done
+  synchronizer and ``reg_ack``; in ``clk`` the request synchronizer and the
+  done level. Of the flip-flops that they feed, only the held address, write
+  flag, data and read data are not cleared by ``rst_n``. These have no reset
+  and are loaded again before they are used.
+* ``reg_rst_n`` clears only ``reg_ack`` at once. The rest of the ``reg_clk``
+  side sees it through a second synchronizer (``u_reg_hold_sync``), two edges
+  after its reset synchronizer. From that edge on no request starts, the
+  acknowledge state is cleared, and a request in flight completes in ``clk``
+  without an acknowledge. The ``clk`` side and the registers never see
+  ``reg_rst_n``, so a write that it interrupts lands whole, and CORE_RESET
+  sees it only at ``reg_clk`` edges.
+* Only the first stage of a synchronizer samples a signal that changes
+  between its edges.
+
 A reset synchronizer releases its domain at the second rising clock edge
-after its input rises. After ``reg_rst_n`` the ``clk`` side of the handshake
-is therefore free within two ``clk`` cycles. At 135 MHz that is more than a
-``reg_clk`` cycle before the ``reg_clk`` side can pass a new request, and at
-the reference rate it is about the same time. The request is a level, so the
-``clk`` side takes it at its first edge after its own release either way,
-and a request made in the first ``reg_clk`` cycle after the release is served
-normally at any rate. While ``reg_rst_n`` is low the ``clk`` side is held
-too, and a write whose request has entered the ``clk`` synchronizer but has
-not yet been done when ``reg_rst_n`` falls is dropped. The interface allows
-either outcome for a write that the reset interrupts. Holding the ``clk``
-side also clears the done level of the interrupted access at once. Left to
-itself the level would fall only three ``clk`` cycles after the reset has
-cleared the request, which at the reference rate can outlast a short
-``reg_rst_n`` pulse, and the next request would then be acknowledged with
-the interrupted access's read data.
+after its input rises. After ``rst_n`` the ``reg_clk`` side can pass a
+request before the ``clk`` side is released. The request is a level, so the
+``clk`` side takes it at its first edge after its own release, and a request
+made in the first ``reg_clk`` cycle after the release is served normally at
+any rate. After ``reg_rst_n`` a new request starts two ``reg_clk`` cycles
+later, once the second synchronizer is released. A request in flight must
+complete first, and its done level must fall again, so that the new request
+cannot be acknowledged with the interrupted access's done level or read data.
 
 The register port passes a request as a level: ``reg_req`` is synchronized
 into ``clk``, the access is done once on its rising edge, and a done level is
@@ -647,11 +663,30 @@ kept. The models leave out samples, the link's beats, port arbitration, the
 register port and late change B; ``model/models.rst`` lists what else they
 leave out.
 
+The bench's ``reset_crossing`` test shares a run with ``reg_reset``, since
+sign-off takes at most twelve bench runs. It drops ``reg_rst_n`` in the
+access cycle of CTRL, IRQ_ENABLE and STATUS writes, and ``rst_n`` in the
+``reg_clk`` cycle in which the done level completes a write, with ``clk`` at
+135 MHz and at the reference rate and pulses of 10, 45 and 160 ns. It checks
+that each write lands whole or not at all (ENABLE, CORES and the restart
+together), that ``reg_ack`` rises only while both resets are high, and that
+a request held at a release is served once after it. Sign-off's bench may not
+reach into the design, so the next-state checkers that ``tb/dbf_tb.sv`` binds
+into ``dbf_regs`` and ``dbf_regport`` are compiled only with
+``NEXT_STATE_CHECK``, and the own check ``make reset-crossing`` runs them. A
+checker fails when the next state of a watched flip-flop changes between
+edges of its clock while its asynchronous clear is inactive. The watched
+flip-flops are CTRL, IRQ_ENABLE, the restart, the CORE_RESET clear and the
+done pulse in ``dbf_regs``, and the request, both acknowledge flip-flops,
+the abandoned flag, CORE_RESET, the held address, write flag and data and
+the read data in ``dbf_regport`` (the held ones while ``rst_n`` is high).
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 09fb070, the last change under ``rtl/``. The first
-routed layout and its sign-off run (runs/route-1.rst, runs/signoff-1.rst)
+The RTL is frozen at commit 947ec43, the last change under ``rtl/``, which
+mended the register port's reset crossings (Clocks, resets and modes). The
+first routed layout and its sign-off run (runs/route-1.rst, runs/signoff-1.rst)
 called for no RTL change: their misses were mended in the layout, the scan
 stitch and the sign-off configuration, except the netlist's size, which needs
 a different storage architecture, and the mutants that no port shows. From

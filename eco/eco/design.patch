@@ -1,9 +1,9 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -365,6 +365,77 @@
- ``CTRL.CORES``; both restart the block's row and column counters. The cores
- must be reset together with ``rst_n`` and must start a new picture after it.
+@@ -372,6 +372,77 @@
+ nothing, so a picture cut short is cleared only by ``rst_n``, with the cores
+ reset too.
  
 +Row-order check
 +~~~~~~~~~~~~~~~
@@ -79,7 +79,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  Egress link
  -----------
  
-@@ -443,7 +514,7 @@
+@@ -459,7 +530,7 @@
       - 2
       - W1C
       - 0
@@ -88,7 +88,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 2
       - IRQ_ENABLE
       - 1
-@@ -455,7 +526,7 @@
+@@ -471,7 +542,7 @@
       - 2
       - RW
       - 0
@@ -97,18 +97,20 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 3
       - PAIR_COUNT
       - 31:0
-@@ -470,9 +541,21 @@
+@@ -486,10 +557,22 @@
       - block version
  
  ``reg_irq`` is high while ``(STATUS & IRQ_ENABLE) & 0x6`` is not zero. CTRL,
 -IRQ_ENABLE and PAIR_COUNT are in the ``clk`` domain and are reset by
 -``rst_n``. Writing CTRL.ENABLE to 0 stops the block from accepting beats and
--from starting pairs; pairs already started are finished and sent.
+-from starting pairs. Up to three pairs already started are finished and
+-sent, and their credits can return after the write's ``reg_ack``.
 +IRQ_ENABLE, PAIR_COUNT and STATUS.ROW_ERR are in the ``clk`` domain and are
 +reset by ``rst_n``. STATUS.CORE_RESET is kept in the ``reg_clk`` domain and
 +reaches ``clk`` through a two-flop synchronizer. Writing CTRL.ENABLE to 0
-+stops the block from accepting beats and from starting pairs; pairs already
-+started are finished and sent.
++stops the block from accepting beats and from starting pairs. Up to three
++pairs already started are finished and sent, and their credits can return
++after the write's ``reg_ack``.
 +
 +The CORE_RESET interrupt is formed in ``reg_clk`` from CORE_RESET and a
 +synchronized copy of IRQ_ENABLE bit 1, as in the base revision. ROW_ERR and
@@ -122,17 +124,17 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  Resets
  ------
-@@ -486,7 +569,8 @@
+@@ -503,7 +586,8 @@
  
  ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
  was being received), all slots, the scheduler's counters, the datapath, the
 -egress and the registers CTRL, IRQ_ENABLE and PAIR_COUNT. Blocks that were in
 +egress, the row-order check and the registers CTRL, IRQ_ENABLE, PAIR_COUNT
 +and STATUS.ROW_ERR. Blocks that were in
- the egress are lost. While ``rst_n`` is low ``in_ready`` and ``out_valid`` are
- low and ``reg_ack`` does not rise. A register request that is still held
- when ``rst_n`` is released is served once, after the release. STATUS.CORE_RESET
-@@ -526,8 +610,8 @@
+ the egress are lost. While ``rst_n`` is low ``in_ready``, ``out_valid`` and
+ ``reg_ack`` are low, and a ``reg_ack`` that was high falls. A register
+ request that the host still holds when ``rst_n`` is released is served once
+@@ -546,8 +630,8 @@
       - the slot's last block read and a new header from core ``c``
       - cannot meet: the core has no credit until the read has happened and ``in_credit[c]`` has pulsed
     * - STATUS bit
@@ -143,7 +145,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - STATUS or PAIR_COUNT
       - a read and an update in the same cycle
       - the read returns the old or the new value; either is correct
-@@ -560,3 +644,8 @@
+@@ -580,3 +664,8 @@
  pairs in flight finish, so pairs that were already waiting in their slots
  when it was cleared become free together. They start one after another, the
  lowest row first, once ENABLE is set again.
@@ -173,7 +175,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -441,6 +441,11 @@
+@@ -460,6 +460,11 @@
  by the host and sampled in ``clk`` only after the synchronized request, so they
  need no synchronizer of their own.
  
@@ -185,9 +187,9 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  SRAM timing budgets
  -------------------
  
-@@ -620,13 +625,66 @@
+@@ -639,13 +644,66 @@
  because the lag flags are registered and the pick runs in every cycle in
- which the start buffer is free.
+ which the scheduler's start register is free.
  
 +Late change B makes STATUS.ROW_ERR and its interrupt enable live. The ingress
 +checks each header's row against the row order of its core (interface,
@@ -592,7 +594,7 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
 diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
 --- a/rtl/dbf_regport.sv
 +++ b/rtl/dbf_regport.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    input  logic [31:0] rdata,
    input  logic        done,
    input  logic        core_reset_irq_enable,
@@ -600,15 +602,15 @@ diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
    input  logic        core_reset_clear,
    output logic        core_reset_status
  );
-@@ -40,6 +41,7 @@
+@@ -43,6 +44,7 @@
    logic abandoned;
    logic core_reset;
    logic irq_enable_seen;
 +  logic row_error_irq_seen;
-   logic reg_reset_clk_n;
-   logic handshake_reset_n;
    logic request_seen;
-@@ -134,11 +136,19 @@
+   logic request_taken;
+   logic done_level;
+@@ -155,11 +157,19 @@
      .q(irq_enable_seen)
    );
  

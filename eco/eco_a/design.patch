@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -522,3 +522,26 @@
+@@ -557,3 +557,26 @@
     * - Credit return and header
       - a credit pulse for one core and a header from another
       - independent
@@ -40,7 +40,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Edge sequencer
       - ``dbf_seq``
       - pair context, vertical-phase and horizontal-phase sequencing, bS and QP per line, pair buffer port B, line-buffer requests, egress pushes
-@@ -324,10 +324,18 @@
+@@ -327,10 +327,18 @@
  The last pair of a row therefore starts only after the previous row is
  complete, whatever the two widths, so rows always complete in sequence order
  and the rows in progress stay consecutive (second review, case 1). When the
@@ -63,7 +63,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  After ``rst_n`` and after every CTRL write that changes CORES, all counters and
  the pointer clear, and the cores must start a new picture with core 0 at row
-@@ -337,9 +345,7 @@
+@@ -340,9 +348,7 @@
  After ``rst_n`` and after such a restart only the leading core, core 0, can
  be ready, because every other core waits until its predecessor has fully
  filtered two pairs of its row. The first pair to start is therefore always
@@ -74,7 +74,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Clocks, resets and modes
  ------------------------
-@@ -576,6 +582,20 @@
+@@ -619,6 +625,20 @@
  each core's arrival position (row and column), the scheduler keeps the
  leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
  
@@ -90,7 +90,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +which therefore give the same figures as before (77 cycles per pair on the
 +workload). One core's pair usually becomes free a cycle before another's,
 +because the lag flags are registered and the pick runs in every cycle in
-+which the start buffer is free.
++which the scheduler's start register is free.
 +
  Verification
  ------------
