@@ -185,3 +185,47 @@ idle-state-fault:
 		$(IDLE_FAULT_FILE) +idle_fault=line_enable) ),first u_lb_ram.g_row\[11\].u_sram.A_MEN high)
 	$(call run_fault,idle-state,$(IDLE_DIR)/fault/root_enable.log,( $(call idle_state,$(IDLE_DIR)/fault/root_enable, \
 		$(IDLE_FAULT_FILE) +idle_fault=root_enable) ),first u_datapath_gate.u_cell.GATE high)
+
+# Reset crossing on the RTL: the bench's reg_reset and reset_crossing runs with the next-state checkers that
+# tb/dbf_tb.sv binds into the register block and port when NEXT_STATE_CHECK is defined. IDLE_DESIGN names the
+# revision, as for the idle state. The check passes only on the bench's pass, with writes cut, the checkers
+# present and no next state changed between edges.
+RESET_CROSSING_DIR = $(CHECKS_DIR)/reset-crossing
+
+.PHONY: reset-crossing reset-crossing-fault
+
+# Bench run: $(1) folder, $(2) more files and plusargs
+define reset_crossing
+rm -rf $(1) && mkdir -p $(1); \
+	top=$$($(PYTHON) scripts/design_sources.py $(IDLE_DESIGN) $(1) 2> $(1)/sources.log) \
+	  || { cat $(1)/sources.log; echo "reset-crossing FAIL: cannot run: no sources from $(IDLE_DESIGN)"; exit 1; }; \
+	start=$$(date +%s); \
+	( cd $(1) && timeout $(NETSIM_TIMEOUT) $(POPPY) sim $(NETSIM_MODELS) -f sources.f $(2) +define+NEXT_STATE_CHECK \
+	  -nospecify --top $$top \
+	  --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) +test=reg_reset,reset_crossing > run.log 2>&1; \
+	  echo $$? > run.status ); \
+	seconds=$$(( $$(date +%s) - start )); \
+	summary=$$(sed -n 's/^reset crossing: \([0-9]* writes cut, [0-9]* accesses taken, .*\)$$/\1/p' $(1)/run.log | tail -1); \
+	first=$$(grep -m1 "^ERROR" $(1)/run.log); \
+	if grep -q "no next-state checker" $(1)/run.log; then \
+	  echo "reset-crossing FAIL: cannot run: the checkers are not in the design ($(1)/run.log)"; exit 1; \
+	elif [ -n "$$first" ]; then \
+	  echo "reset-crossing FAIL: $${summary:-no summary}, first $$first ($$seconds s)"; exit 1; \
+	elif [ "$$(cat $(1)/run.status)" != 0 ] || ! grep -q "^BENCH PASS" $(1)/run.log || [ -z "$$summary" ]; then \
+	  echo "reset-crossing FAIL: cannot run: no result from the bench, see $(1)/run.log"; exit 1; \
+	elif echo "$$summary" | grep -q "^0 writes cut\|, 0 accesses taken\|[1-9][0-9]* next-state changes"; then \
+	  echo "reset-crossing FAIL: $$summary ($$seconds s)"; exit 1; \
+	else \
+	  echo "reset-crossing PASS: $$summary ($$seconds s)"; \
+	fi
+endef
+
+reset-crossing:
+	$(call run_check,reset-crossing,$(RESET_CROSSING_DIR)/reset-crossing.log,( $(call reset_crossing,$(RESET_CROSSING_DIR)/run) ))
+
+# The check must fail when reg_rst_n clears the clk side's synchronized request at once
+RESET_CROSSING_FAULT_FILE = $(CURDIR)/tb/dbf_reset_crossing_fault.sv
+
+reset-crossing-fault:
+	$(call run_fault,reset-crossing,$(RESET_CROSSING_DIR)/fault/request.log,( $(call reset_crossing, \
+		$(RESET_CROSSING_DIR)/fault/run,$(RESET_CROSSING_FAULT_FILE)) ),changed with no rising edge of its clock)
