@@ -44,7 +44,8 @@ early: $(FLOW_DIR)/6_detail_place.def
 # layout is built on the way, and make signoff-eco_a signs it off alone).
 # Each command and check is tried, and the summary line counts them; make fails if any fails.
 OWN_CHECKS := check-floorplan scan-shift scan-shift-fault reset-x reset-x-fault gated-flops gated-flops-fault \
-	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault idle-state idle-state-fault
+	idle-power idle-power-fault clock-report clock-report-fault route-check route-check-fault idle-state idle-state-fault \
+	reset-crossing reset-crossing-fault
 ECO_FINAL := build/eco/eco/flow/final
 
 # Own checks of one revision: $(1) label, $(2) final folder
