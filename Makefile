@@ -94,7 +94,8 @@ own-checks:
 	test $$failed -eq 0
 
 # Everything CI runs; each step is tried, and the summary line counts them
-CI_STEPS := model-test bench ci-flow equivalence early check-floorplan check-floorplan-fault eco-source-fault eco-bench
+CI_STEPS := model-test bench reset-crossing reset-crossing-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
+	eco-source-fault eco-bench
 
 # Bench of each late change on its patched sources; a copy that lacks its change fails its own bench
 .PHONY: eco-bench
