@@ -1,7 +1,7 @@
 Arcachon-DBF integration notes
 ==============================
 
-``dbf`` is a hard block of 3,067.20 x 2,199.96 um in IHP SG13G2, with 16
+``dbf`` is a hard block of 3,066.24 x 2,199.96 um in IHP SG13G2, with 16
 SRAM macros inside, one supply pair and 387 signal pins on three edges. It
 takes macroblock pairs from four decoding cores and sends filtered blocks
 to the frame-store writer, as the interface document (Arcachon-DBF
@@ -10,7 +10,7 @@ clock, reset, time and test it. Measured figures name the run record in
 ``runs/`` that they come from, and positions, lengths and layers are read
 from the views that ``make views`` writes from the final database.
 
-The base revision is signed off (SIGNOFF PASS in release-4, README,
+The base revision is signed off (SIGNOFF PASS in release-5, README,
 Status). The revision with both late changes is not: sign-off passes every
 check but change B's cell count. The items in the table at the end apply
 to every view handed over.
@@ -37,7 +37,7 @@ over the full outline.
      - horizontal VDD and VSS straps, which are the supply pins
 
 The supply pins are the TopMetal2 straps themselves: 29 for VDD and 29 for
-VSS, each 2.2 um wide, running from x = 10.08 um to x = 3,057.12 um. VDD
+VSS, each 2.2 um wide, running from x = 10.08 um to x = 3,056.16 um. VDD
 straps are centred every 75.6 um from y = 30.24 um, and VSS straps every
 75.6 um from y = 68.04 um, so the two nets alternate 37.8 um apart. There
 is one supply domain at 1.20 V nominal (1.08 V at the slow corner, 1.32 V
@@ -64,13 +64,13 @@ the chip add up.
      - Share of the 3% limit left to the chip
      - Run
    * - VDD
-     - 1.31 mV (0.110%)
-     - 2.89% (34.7 mV at 1.20 V)
-     - release-4 (ir)
-   * - VSS
      - 1.20 mV (0.100%)
      - 2.90% (34.8 mV at 1.20 V)
-     - release-4 (ir)
+     - release-5 (ir)
+   * - VSS
+     - 1.05 mV (0.088%)
+     - 2.91% (34.9 mV at 1.20 V)
+     - release-5 (ir)
 
 The block's figure was measured on the final layout of the base revision,
 fed over all 29 strap pins of each net with ideal supplies and no package
@@ -145,15 +145,15 @@ insertion delay of each tree at each corner is given in the timing models
 and the chip's tree must allow for it on the registers that talk to the
 block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
 skew at every corner. On the base's final layout the ``clk`` tree measures
-2.675 ns of insertion and 0.338 ns of skew at the slow corner, 1.703 and
-0.205 ns at the typical one and 1.159 and 0.141 ns at the fast one, each
-with its corner's parasitics (release-4, own clock report); with both
-late changes it measures 2.726 and 0.388 ns, 1.739 and 0.240 ns, and 1.182
-and 0.164 ns. The mean
-arrival at the port registers is 2.490 ns at the slow corner. In shift
+2.523 ns of insertion and 0.302 ns of skew at the slow corner, 1.622 and
+0.178 ns at the typical one and 1.108 and 0.113 ns at the fast one, each
+with its corner's parasitics (release-5, own clock report); with both
+late changes it measures 2.567 and 0.346 ns, 1.626 and 0.182 ns, and 1.108
+and 0.113 ns. The mean
+arrival at the port registers is 2.358 ns at the slow corner. In shift
 mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
-clocked about 2.1 ns before the core clock's mean arrival (0.418 against
-2.490 ns at the slow corner, release-4, sign-off's port skew).
+clocked about 2.0 ns before the core clock's mean arrival (0.404 against
+2.358 ns at the slow corner, release-5, sign-off's port skew).
 
 Resets
 ------
@@ -257,7 +257,7 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
 final layout of each revision sign-off passed setup and hold in both modes
-at every corner, the chain outputs included (release-4).
+at every corner, the chain outputs included (release-5).
 
 Scan
 ----
@@ -276,18 +276,18 @@ placement, with no inversion along any chain. Each chain runs from
      - 2,421
      - none
    * - 4
-     - 2,421 (2,366 on ``clk``, then 55 on ``reg_clk``)
+     - 2,421 (2,363 on ``clk``, then 58 on ``reg_clk``)
      - two: ahead of the ``reg_clk`` flip-flops and at the tail
    * - 5 to 7
      - 2,420
      - none
 
-That is 19,365 scan flip-flops in all. With both late changes chain 2 has
-2,447 and chain 4 has 2,425 (2,368 on ``clk``, then 57 on ``reg_clk``). The
+That is 19,366 scan flip-flops in all. With both late changes chain 2 has
+2,447 and chain 4 has 2,425. The
 lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
 the final database, and the routed netlist of each revision shifts through
-all eight chains in simulation (runs/release-4.rst). Latches hold no shift cycle of their own, so
+all eight chains in simulation (runs/release-5.rst). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
 The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
@@ -316,10 +316,10 @@ port, so the abstract and the pin positions stay the same.
      - What it does
      - State
    * - A
-     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 4 cells.
+     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 23 cells and removes 7.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 328 cells and moves 1, over the limit of 250 (eco-6, release-4), among them 30 flip-flops: 26 of the ingress in chain 2, and in chain 4 two of the register block and the interrupt's two-flop synchronizer.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 313 cells and moves 8, over the limit of 250 (route-4, release-5), among them 30 flip-flops: 26 of the ingress in chain 2, and in chain 4 two of the register block and the interrupt's two-flop synchronizer.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
@@ -375,17 +375,17 @@ Open items and limits
      - State
      - Run
    * - Change B's size
-     - 328 cells added and 1 moved, against 250 for a late change (268 on release 1.1's base)
-     - eco-6, release-4
+     - 313 cells added and 8 moved, against 250 for a late change (268 on release 1.1's base)
+     - route-4, release-5
    * - Sign-off verdicts
      - SIGNOFF PASS for the base revision; SIGNOFF OPEN for the revision with both changes, every check passed but change B's size
-     - release-4
+     - release-5
    * - DRC
      - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
-     - release-4
+     - release-5
    * - Static IR drop
      - with ideal supplies on every strap pin and no package model
-     - release-4
+     - release-5
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 

@@ -514,16 +514,16 @@ puts there, which gives 68 um.
 The outline is computed from the synthesized netlist: the standard-cell area
 with the growth of the scan swap and 10% for later buffers, divided by the
 planned 46% utilization of the core outside the macros, plus the macro area,
-on a 1.4:1 rectangle. For the frozen netlist (1,888,585 um2 of cells and
-281,087 um2 of scan growth, with 1,503,233 um2 of macros) that gives a core
-of 3,047.04 x 2,177.28 um and, with 10 um margins, a die of 3,067.20 x
-2,199.96 um (6,747,776 um2, core aspect ratio 1.40). That is about 1.5 times
+on a 1.4:1 rectangle. For the frozen netlist (1,887,059 um2 of cells and
+281,101 um2 of scan growth, with 1,503,233 um2 of macros) that gives a core
+of 3,046.08 x 2,177.28 um and, with 10 um margins, a die of 3,066.24 x
+2,199.96 um (6,745,600 um2, core aspect ratio 1.40). That is about 1.5 times
 the plan's 2,060 x 1,470 um in each direction. The plan's estimate of 32,000
 cells was corrected from the first synthesis (111,680 cells without buffers
 and ties at four filter lines, runs/synth-1.rst) to about 112,000, and the
 cell limit is twice that, 224,000. The line stores, the block store and the
 egress FIFO are flip-flops, which is what makes the netlist that large. The
-routed design fills 46.3% of the core outside the macros (runs/area-1.rst):
+routed design fills 46.5% of the core outside the macros (runs/release-5.rst):
 scan, the clock tree, hold cells and repair buffers add to the synthesized
 area, and runs/area-1.rst counts them by kind. Utilization is measured by the floorplan check as
 standard-cell area over the core area outside the macros; the band between

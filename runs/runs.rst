@@ -236,6 +236,33 @@ record below that names its commit.
      - +0.053 (sign-off, func fast)
      - not reported
      - DRC and LVS clean, 0 routing violations
+   * - `route-4 <route-4.rst>`_ runs b1 to b5
+     - base on the register port's new netlist: corridor, density and final global route (commit 80556cf)
+     - 122,370 (synthesis)
+     - 
+     - 0.000 after repair (global route)
+     - 0.000
+     - 
+     - 3, 2, 1, 1, then 0
+     - 0 violations (b5)
+   * - `release-5 <release-5.rst>`_ base
+     - ``make signoff`` on commit 1aa48d4 from a plain, empty build folder: SIGNOFF PASS
+     - 111,745 logic cells
+     - 2,383,309 (46.5%)
+     - +0.243 (sign-off, slow)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-5 <release-5.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (change B's cell count)
+     - 313 added and 8 moved by change B (23 added, 7 removed by change A)
+     - 2,388,955 (46.6%)
+     - +0.243 (sign-off, slow)
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
 
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
