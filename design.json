@@ -2,6 +2,7 @@
   "top": "dbf",
   "files": [
     "rtl/dbf_sync.sv",
+    "rtl/dbf_sync_free.sv",
     "rtl/dbf_reset_sync.sv",
     "rtl/dbf_clock_gate.sv",
     "rtl/dbf_pb_ram.sv",

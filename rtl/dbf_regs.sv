@@ -94,9 +94,11 @@ module dbf_regs (
     endcase
   end
 
-  // Capture for the register port
-  always_ff @(posedge clk) begin
-    if (access) begin
+  // Capture for the register port, cleared by rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= 32'd0;
+    end else if (access) begin
       rdata <= read_value;
     end
   end
