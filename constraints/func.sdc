@@ -67,14 +67,14 @@ set_input_delay {*}$port_edge 0.0 [get_ports reg_rst_n]
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists between rst_n and any clock edge.
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n reaches synchronizers in both domains. One core cycle bounds its wire to them.
+# reg_rst_n reaches its reset synchronizer and a data synchronizer in reg_clk. One core cycle bounds its wire to them.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold relation exists between reg_rst_n and any clock edge.
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between clk and reg_clk
-# The request, acknowledge and reset crossings pass two-flop synchronizers, and the held address and data are
-# read only after the request's synchronizer. One core cycle bounds each such wire.
+# The request, go, abandoned, done and reset crossings pass two-flop synchronizers, and a slot's held address and
+# data are read only after its go level's synchronizer. One core cycle bounds each such wire.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists from reg_clk to clk.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

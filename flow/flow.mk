@@ -214,7 +214,7 @@ equivalence-chain: $(PROOF_CHAIN_INPUTS)
 # Both kinds of proof must find a planted fault: the register port's acknowledge rises at the first clock
 # edge after reset. A fault that shows only after a pair has passed the block ran the RTL proof's search
 # out of time instead.
-PROOF_FAULT_FLOP := u_regport.reg_ack$$_DFFE_PN0P_
+PROOF_FAULT_FLOP := u_regport.reg_ack$$_DFF_PN0_
 PROOF_FAULT_DIR = $(realpath build)/equivalence/fault
 
 equivalence-fault: $(SYNTH_DIR)/dbf_synth.v $(FLOW_DIR)/10_detail_route.odb $(FINAL_DIR)/dbf_final.odb

@@ -28,24 +28,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Register port: request, done level and status bits through two-flop synchronizers
+# Register port: request, go, abandoned and done levels and status bits through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.request", "u_regport.done_level", "u_regport.core_reset", "u_regs.irq_enable[1]"]
-reason = "the request level goes into clk and the done level back into reg_clk; the sticky CORE_RESET status and its interrupt enable (IRQ_ENABLE bit 1) reach the other domain through synchronizers as well (specification, Clocks, resets and modes)"
+from = ["u_regport.request", "u_regport.go", "u_regport.abandoned", "u_regport.done_level", "u_regport.core_reset", "u_regs.irq_enable[1]"]
+reason = "each slot's request, go and abandoned levels go into clk and its done level back into reg_clk; the sticky CORE_RESET status and its interrupt enable (IRQ_ENABLE bit 1) reach the other domain through synchronizers as well (specification, Clocks, resets and modes)"
 
 # Held address, write data and read data, taken once the request or done level is through its synchronizer
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.addr", "u_regport.we", "u_regport.wdata"]
+from = ["u_regport.held_addr", "u_regport.held_we", "u_regport.held_wdata"]
 to = ["u_regs.*"]
-reason = "the host holds address, write flag and data until reg_ack, and clk samples them only after the synchronized request"
+reason = "a slot's address, write flag and data are loaded with its request and stay until its done level has returned, and clk samples them only after the slot's synchronized go"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.rdata", "u_regs.core_reset_clear"]
+from = ["u_regs.rdata", "u_regport.clear_level"]
 to = ["u_regport.reg_rdata", "u_regport.core_reset"]
-reason = "read data and the CORE_RESET clear are held in clk until the done level has passed its synchronizer into reg_clk"
+reason = "read data and a slot's CORE_RESET clear are held in clk until the slot's done level has passed its synchronizer into reg_clk"
 
 # The scan chain's tail in functional mode
 [[crossing]]
@@ -59,7 +59,7 @@ reason = "scan_out carries the tail of chain 4, through its closing lockup latch
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer in each domain"
+reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer in each domain; reg_rst_n also passes a two-flop synchronizer as data in reg_clk"
 
 # Structure of the final netlist
 [[allow]]
