@@ -594,7 +594,7 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
 diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
 --- a/rtl/dbf_regport.sv
 +++ b/rtl/dbf_regport.sv
-@@ -26,6 +26,7 @@
+@@ -29,6 +29,7 @@
    input  logic [31:0] rdata,
    input  logic        done,
    input  logic        core_reset_irq_enable,
@@ -602,15 +602,15 @@ diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
    input  logic        core_reset_clear,
    output logic        core_reset_status
  );
-@@ -43,6 +44,7 @@
-   logic abandoned;
-   logic core_reset;
-   logic irq_enable_seen;
-+  logic row_error_irq_seen;
-   logic request_seen;
-   logic request_taken;
-   logic done_level;
-@@ -155,11 +157,19 @@
+@@ -62,6 +63,7 @@
+   logic [1:0][2:0] held_wdata;
+   logic       core_reset;
+   logic       irq_enable_seen;
++  logic       row_error_irq_seen;
+   logic [1:0] request_seen;
+   logic [1:0] go_seen;
+   logic [1:0] drop_seen;
+@@ -225,11 +227,19 @@
      .q(irq_enable_seen)
    );
  

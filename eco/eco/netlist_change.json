@@ -21,11 +21,12 @@
     "header_height": {"pin": "u_ingress.skid[{bit}]/Q", "offset": 13},
     "cores": {"pin": "u_regs.cores[{bit}]/Q"},
     "restart": {"pin": "u_regs.restart/Q"},
-    "request_seen": {"pin": "u_regport.u_request_sync.q/Q"},
-    "request_taken": {"pin": "u_regport.request_taken/Q"},
-    "we": {"pin": "u_regport.we/Q"},
-    "addr": {"pin": "u_regport.addr[{bit}]/Q"},
-    "status_clear": {"pin": "u_regport.wdata[2]/Q"},
+    "access": {"pin": "u_regs.done/D"},
+    "turn": {"pin": "u_regport.turn/Q"},
+    "held_we": {"pin": "u_regport.held_we[{bit}]/Q"},
+    "held_addr": {"pin": "u_regport.held_addr[{bit}]/Q"},
+    "held_clear_0": {"pin": "u_regport.held_wdata[2]/Q"},
+    "held_clear_1": {"pin": "u_regport.held_wdata[5]/Q"},
     "irq_enable": {"pin": "u_regs.irq_enable[2]/Q"}
   },
   "splices": {

@@ -15,11 +15,12 @@ module dbf_change_b (
   input  logic [1:0]      cores,
   input  logic            restart,
 
-  input  logic            request_seen,
-  input  logic            request_taken,
-  input  logic            we,
-  input  logic [5:0]      addr,
-  input  logic            status_clear,
+  input  logic            access,
+  input  logic            turn,
+  input  logic [1:0]      held_we,
+  input  logic [1:0][5:0] held_addr,
+  input  logic            held_clear_0,
+  input  logic            held_clear_1,
   input  logic            irq_enable,
   input  logic            status_read_bit,
   output logic            status_read_bit_changed,
@@ -47,7 +48,9 @@ module dbf_change_b (
   logic [5:0]        compared;
   logic              row_mismatch;
   logic              row_error;
-  logic              access;
+  logic              we;
+  logic [5:0]        addr;
+  logic              status_clear;
   logic              row_err;
   logic              row_error_irq;
   logic              row_error_irq_seen;
@@ -115,7 +118,10 @@ module dbf_change_b (
   end
 
   // ROW_ERR and its interrupt level
-  assign access = request_seen && !request_taken;
+  // The register port's access fields come from the slot that clk takes, as in its own multiplexer.
+  assign we = held_we[turn];
+  assign addr = held_addr[turn];
+  assign status_clear = turn ? held_clear_1 : held_clear_0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
