@@ -1848,18 +1848,20 @@ endmodule
 
 // register block checker
 module dbf_regs_next_state_check (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       access,
-  input logic       we,
-  input logic [5:0] addr,
-  input logic [2:0] wdata,
-  input logic       idle,
-  input logic       enable,
-  input logic [1:0] cores,
-  input logic       restart,
-  input logic [2:1] irq_enable,
-  input logic       core_reset_clear
+  input logic        clk,
+  input logic        rst_n,
+  input logic        access,
+  input logic        we,
+  input logic [5:0]  addr,
+  input logic [2:0]  wdata,
+  input logic [31:0] read_value,
+  input logic [31:0] rdata,
+  input logic        idle,
+  input logic        enable,
+  input logic [1:0]  cores,
+  input logic        restart,
+  input logic [2:1]  irq_enable,
+  input logic        core_reset_clear
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -1881,6 +1883,7 @@ module dbf_regs_next_state_check (
   dbf_next_state_watch u_core_reset_clear (
     .clock(clk), .clear_n(rst_n), .next(access ? (we && addr == 6'd1 && wdata[1]) : core_reset_clear));
   dbf_next_state_watch u_done (.clock(clk), .clear_n(rst_n), .next(access));
+  dbf_next_state_watch #(.WIDTH(32)) u_rdata (.clock(clk), .clear_n(rst_n), .next(access ? read_value : rdata));
 
   // Accesses and restarts
   always @(posedge clk) begin
@@ -1892,84 +1895,169 @@ module dbf_regs_next_state_check (
 endmodule
 
 // register port checker
-// The held request and read data have no reset and are watched while core_reset_n is high.
+// Every reg_clk flip-flop of the port that a reset leaves alone is watched under that reset, and the clk side's
+// handshake under rst_n. Synchronizer stages are not watched.
 module dbf_regport_next_state_check (
-  input logic        reg_clk,
-  input logic        reg_rst_n,
-  input logic        rst_n,
-  input logic        core_reset_n,
-  input logic        ack_reset_n,
-  input logic        reg_hold_n,
-  input logic        reg_req,
-  input logic        reg_we,
-  input logic [5:0]  reg_addr,
-  input logic [31:0] reg_wdata,
-  input logic        done_seen,
-  input logic        request,
-  input logic        acked,
-  input logic        abandoned,
-  input logic        reg_ack,
-  input logic        core_reset,
-  input logic        core_reset_clear,
-  input logic        access,
-  input logic        we,
-  input logic [5:0]  addr,
-  input logic [2:0]  wdata,
-  input logic [31:0] rdata,
-  input logic [31:0] reg_rdata
+  input logic             reg_clk,
+  input logic             clk,
+  input logic             reg_rst_n,
+  input logic             rst_n,
+  input logic             core_reset_n,
+  input logic             ack_reset_n,
+  input logic             rst_n_sync,
+  input logic             reg_open,
+  input logic             reg_hold_n,
+  input logic             reg_hold_last_n,
+  input logic             reg_req,
+  input logic             reg_we,
+  input logic [5:0]       reg_addr,
+  input logic [31:0]      reg_wdata,
+  input logic [1:0]       done_seen,
+  input logic             slot,
+  input logic [1:0]       request,
+  input logic [1:0]       go,
+  input logic [1:0]       abandoned,
+  input logic [1:0]       dropped,
+  input logic             acked,
+  input logic             reg_ack,
+  input logic [1:0]       held_we,
+  input logic [1:0][5:0]  held_addr,
+  input logic [1:0][2:0]  held_wdata,
+  input logic [31:0]      rdata,
+  input logic [31:0]      reg_rdata,
+  input logic             core_reset,
+  input logic [1:0]       request_seen,
+  input logic [1:0]       go_seen,
+  input logic [1:0]       drop_seen,
+  input logic [1:0]       request_taken,
+  input logic [1:0]       done_level,
+  input logic [1:0]       clear_level,
+  input logic             turn,
+  input logic             done_slot,
+  input logic             done,
+  input logic             core_reset_clear
 );
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic start;
-  logic finish;
-  logic acknowledge;
+  logic            current;
+  logic            current_next;
+  logic            load;
+  logic            acknowledge;
+  logic            acked_next;
+  logic            reg_hold_fall;
+  logic [1:0]      idle_slot;
+  logic [1:0]      free_slot;
+  logic [1:0]      finish;
+  logic [1:0]      request_next;
+  logic [1:0]      abandoned_next;
+  logic [1:0]      dropped_next;
+  logic [1:0]      go_next;
+  logic [1:0]      held_we_next;
+  logic [1:0][5:0] held_addr_next;
+  logic [1:0][2:0] held_wdata_next;
+  logic            access;
+  logic            skip;
+  logic [1:0]      request_taken_next;
+  logic [1:0]      done_level_next;
+  logic [1:0]      clear_level_next;
 
   initial dbf_tb.design_watched = 1;
 
-  // Handshake terms
-  assign start = reg_req && reg_hold_n && !request && !acked && !done_seen;
-  assign finish = request && done_seen;
-  assign acknowledge = finish && reg_req && reg_hold_n && !abandoned;
+  // reg_clk side
+  assign current = !slot;
+  assign idle_slot = ~request & ~done_seen;
+  assign free_slot = idle_slot | dropped;
+  assign load = reg_req && reg_open && !acked && idle_slot[slot] && free_slot[current];
+  assign finish = request & done_seen;
+  assign acknowledge = finish[current] && reg_req && reg_hold_n && !abandoned[current];
+  assign current_next = load ? slot : current;
+  assign acked_next = (acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked;
+  assign reg_hold_fall = reg_hold_last_n && !reg_hold_n;
+  assign dropped_next = (dropped | (abandoned_next & ~abandoned)) & ~({1'b0, load} << slot);
 
-  dbf_next_state_watch u_request (
-    .clock(reg_clk), .clear_n(core_reset_n), .next((start || finish) ? start : request));
-  dbf_next_state_watch u_acked (
-    .clock(reg_clk), .clear_n(core_reset_n), .next((acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked));
-  dbf_next_state_watch u_abandoned (
-    .clock(reg_clk), .clear_n(core_reset_n),
-    .next((start || finish || !reg_req || !reg_hold_n) ? (request && !finish && (!reg_req || !reg_hold_n))
-                                                         : abandoned));
-  dbf_next_state_watch u_reg_ack (
-    .clock(reg_clk), .clear_n(ack_reset_n), .next((acknowledge || !reg_req) ? acknowledge : reg_ack));
-  dbf_next_state_watch u_core_reset (
-    .clock(reg_clk), .clear_n(core_reset_n), .next((finish && core_reset_clear) ? 1'b0 : core_reset));
-  dbf_next_state_watch #(.WIDTH(10)) u_held (
-    .clock(reg_clk), .clear_n(core_reset_n), .next(start ? {reg_we, reg_addr, reg_wdata[2:0]} : {we, addr, wdata}));
+  always_comb begin
+    held_we_next = held_we;
+    held_addr_next = held_addr;
+    held_wdata_next = held_wdata;
+    if (load) begin
+      held_we_next[slot] = reg_we;
+      held_addr_next[slot] = reg_addr;
+      held_wdata_next[slot] = reg_wdata[2:0];
+    end
+    for (int s = 0; s < 2; s++) begin
+      request_next[s] = (load && slot == 1'(s)) || (request[s] && !finish[s]);
+      abandoned_next[s] = abandoned[s];
+      if ((load && slot == 1'(s)) || finish[s])
+        abandoned_next[s] = 1'b0;
+      else if (request[s] && current == 1'(s) && (!reg_req || reg_hold_fall))
+        abandoned_next[s] = 1'b1;
+      go_next[s] = request_next[s] && (go[s] || (current_next == 1'(s) && reg_req && !abandoned_next[s]));
+    end
+  end
+
+  dbf_next_state_watch u_slot (.clock(reg_clk), .clear_n(core_reset_n), .next(load ? !slot : slot));
+  dbf_next_state_watch #(.WIDTH(2)) u_request (.clock(reg_clk), .clear_n(core_reset_n), .next(request_next));
+  dbf_next_state_watch #(.WIDTH(2)) u_abandoned (.clock(reg_clk), .clear_n(core_reset_n), .next(abandoned_next));
+  dbf_next_state_watch #(.WIDTH(2)) u_dropped (.clock(reg_clk), .clear_n(core_reset_n), .next(dropped_next));
+  dbf_next_state_watch u_acked (.clock(reg_clk), .clear_n(core_reset_n), .next(acked_next));
+  dbf_next_state_watch #(.WIDTH(20)) u_held (
+    .clock(reg_clk), .clear_n(core_reset_n), .next({held_we_next, held_addr_next, held_wdata_next}));
   dbf_next_state_watch #(.WIDTH(32)) u_reg_rdata (
-    .clock(reg_clk), .clear_n(core_reset_n), .next((acknowledge && !we) ? rdata : reg_rdata));
+    .clock(reg_clk), .clear_n(core_reset_n), .next((acknowledge && !held_we[current]) ? rdata : reg_rdata));
+  dbf_next_state_watch u_core_reset (
+    .clock(reg_clk), .clear_n(core_reset_n), .next(|(finish & clear_level) ? 1'b0 : core_reset));
+  dbf_next_state_watch u_reg_hold_last_n (.clock(reg_clk), .clear_n(core_reset_n), .next(reg_hold_n));
+  dbf_next_state_watch #(.WIDTH(2)) u_go (.clock(reg_clk), .clear_n(ack_reset_n), .next(go_next));
+  dbf_next_state_watch u_reg_ack (.clock(reg_clk), .clear_n(ack_reset_n), .next(acked_next));
+
+  // clk side
+  assign access = request_seen[turn] && go_seen[turn] && !request_taken[turn];
+  assign skip = request_seen[turn] && drop_seen[turn] && !go_seen[turn] && !request_taken[turn];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      request_taken_next[s] = request_seen[s] && (request_taken[s] || ((access || skip) && turn == 1'(s)));
+      done_level_next[s] = request_seen[s]
+                           && (done_level[s] || (skip && turn == 1'(s)) || (done && done_slot == 1'(s)));
+      clear_level_next[s] = request_seen[s]
+                            && (clear_level[s] || (done && done_slot == 1'(s) && core_reset_clear));
+    end
+  end
+
+  dbf_next_state_watch u_turn (.clock(clk), .clear_n(rst_n_sync), .next((access || skip) ? !turn : turn));
+  dbf_next_state_watch u_done_slot (.clock(clk), .clear_n(rst_n_sync), .next(access ? turn : done_slot));
+  dbf_next_state_watch #(.WIDTH(2)) u_request_taken (
+    .clock(clk), .clear_n(rst_n_sync), .next(request_taken_next));
+  dbf_next_state_watch #(.WIDTH(2)) u_done_level (.clock(clk), .clear_n(rst_n_sync), .next(done_level_next));
+  dbf_next_state_watch #(.WIDTH(2)) u_clear_level (.clock(clk), .clear_n(rst_n_sync), .next(clear_level_next));
 
   // Cycle of each reset fall
   always @(negedge reg_rst_n)
     dbf_tb.cycle_aimed_at = access;
 
   always @(negedge rst_n)
-    dbf_tb.cycle_aimed_at = finish;
+    dbf_tb.cycle_aimed_at = finish[current];
 endmodule
 
 // Checkers bound only where NEXT_STATE_CHECK is defined, in a run of the simulator or of Verilator by hand:
 // the sign-off's bench must not reach inside the design, and a netlist has neither module.
 `ifdef NEXT_STATE_CHECK
 bind dbf_regs dbf_regs_next_state_check u_next_state_check (
-  .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .idle(idle), .enable(enable),
-  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear)
+  .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .read_value(read_value),
+  .rdata(rdata), .idle(idle), .enable(enable), .cores(cores), .restart(restart), .irq_enable(irq_enable),
+  .core_reset_clear(core_reset_clear)
 );
 
 bind dbf_regport dbf_regport_next_state_check u_next_state_check (
-  .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .core_reset_n(core_reset_n), .ack_reset_n(ack_reset_n),
-  .reg_hold_n(reg_hold_n), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-  .done_seen(done_seen), .request(request), .acked(acked), .abandoned(abandoned), .reg_ack(reg_ack),
-  .core_reset(core_reset), .core_reset_clear(core_reset_clear), .access(access), .we(we), .addr(addr),
-  .wdata(wdata), .rdata(rdata), .reg_rdata(reg_rdata)
+  .reg_clk(reg_clk), .clk(clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .core_reset_n(core_reset_n),
+  .ack_reset_n(ack_reset_n), .rst_n_sync(rst_n_sync), .reg_open(reg_open), .reg_hold_n(reg_hold_n),
+  .reg_hold_last_n(reg_hold_last_n), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr),
+  .reg_wdata(reg_wdata), .done_seen(done_seen), .slot(slot), .request(request), .go(go), .abandoned(abandoned),
+  .dropped(dropped), .acked(acked), .reg_ack(reg_ack), .held_we(held_we), .held_addr(held_addr),
+  .held_wdata(held_wdata), .rdata(rdata), .reg_rdata(reg_rdata), .core_reset(core_reset),
+  .request_seen(request_seen), .go_seen(go_seen), .drop_seen(drop_seen), .request_taken(request_taken),
+  .done_level(done_level), .clear_level(clear_level), .turn(turn), .done_slot(done_slot), .done(done),
+  .core_reset_clear(core_reset_clear)
 );
 `endif

@@ -354,14 +354,14 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      $display("reset crossing: %0d writes cut, %0d accesses taken, %0d restart pulses, %0d next-state changes between edges",
               crossing_cuts, accesses_taken, restart_pulses, crossing_changes);
      next_state_checks_on = 0;
-@@ -2090,18 +2350,22 @@
-   input logic [1:0] cores,
-   input logic       restart,
-   input logic [2:1] irq_enable,
--  input logic       core_reset_clear
-+  input logic       core_reset_clear,
-+  input logic       row_error,
-+  input logic       row_err
+@@ -2092,18 +2352,22 @@
+   input logic [1:0]  cores,
+   input logic        restart,
+   input logic [2:1]  irq_enable,
+-  input logic        core_reset_clear
++  input logic        core_reset_clear,
++  input logic        row_error,
++  input logic        row_err
  );
    timeunit 1ns;
    timeprecision 1ps;
@@ -378,22 +378,21 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
  
    dbf_next_state_watch u_enable (.clock(clk), .clear_n(rst_n), .next(ctrl_write ? wdata[0] : enable));
-@@ -2112,6 +2376,8 @@
-   dbf_next_state_watch u_core_reset_clear (
+@@ -2115,6 +2379,8 @@
      .clock(clk), .clear_n(rst_n), .next(access ? (we && addr == 6'd1 && wdata[1]) : core_reset_clear));
    dbf_next_state_watch u_done (.clock(clk), .clear_n(rst_n), .next(access));
+   dbf_next_state_watch #(.WIDTH(32)) u_rdata (.clock(clk), .clear_n(rst_n), .next(access ? read_value : rdata));
 +  dbf_next_state_watch u_row_err (
 +    .clock(clk), .clear_n(rst_n), .next((row_error || (status_write && wdata[2])) ? row_error : row_err));
  
    // Accesses and restarts
    always @(posedge clk) begin
-@@ -2193,7 +2459,8 @@
- `ifdef NEXT_STATE_CHECK
+@@ -2277,7 +2543,7 @@
  bind dbf_regs dbf_regs_next_state_check u_next_state_check (
-   .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .idle(idle), .enable(enable),
--  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear)
-+  .cores(cores), .restart(restart), .irq_enable(irq_enable), .core_reset_clear(core_reset_clear),
-+  .row_error(row_error), .row_err(row_err)
+   .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .read_value(read_value),
+   .rdata(rdata), .idle(idle), .enable(enable), .cores(cores), .restart(restart), .irq_enable(irq_enable),
+-  .core_reset_clear(core_reset_clear)
++  .core_reset_clear(core_reset_clear), .row_error(row_error), .row_err(row_err)
  );
  
  bind dbf_regport dbf_regport_next_state_check u_next_state_check (
