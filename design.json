@@ -66,7 +66,7 @@
       "+test=boundary",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=reg_reset,reset_crossing",
+      "+test=reg_reset,reset_crossing,reset_release",
       "+test=regs",
       "+test=core_change",
       "+test=mixed",

@@ -29,6 +29,11 @@ module dbf_tb;
   localparam real CROSSING_LEAD = 0.4;
   localparam real CROSSING_WIDTHS [3] = '{10.0, 45.0, 160.0};
 
+  // reset release timing, in ns from a reg_clk edge or from reg_req
+  localparam real RELEASE_OFFSETS [3] = '{0.4, 18.5, 36.6};
+  localparam real FLIGHT_OFFSETS [6] = '{12.0, 43.0, 61.0, 90.0, 125.0, 160.0};
+  localparam real FLIGHT_WIDTHS [3] = '{40.0, 66.0, 110.0};
+
   localparam int CTRL = 0;
   localparam int STATUS = 1;
   localparam int IRQ_ENABLE = 2;
@@ -164,6 +169,9 @@ module dbf_tb;
   logic [31:0] last_read_value = '0;
   bit last_read_valid = 0;
   longint reg_accesses = 0;
+  int ack_edges = 0;
+  realtime request_time = 0.0;
+  realtime ack_rise_time = 0.0;
 
   // reset crossing monitors
   bit design_watched = 0;
@@ -175,6 +183,10 @@ module dbf_tb;
   longint acks_seen = 0;
   int crossing_changes = 0;
   int crossing_cuts = 0;
+  int release_latency_worst = 0;
+  int held_latency_worst = 0;
+  int release_accesses = 0;
+  string flight_outcomes = "";
 
   // random numbers
   logic [31:0] random_state = 32'h2545F491;
@@ -666,6 +678,7 @@ module dbf_tb;
   end
 
   always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
     acks_seen++;
     if (reg_checks_on) begin
       if (reg_req !== 1'b1)
@@ -688,12 +701,20 @@ module dbf_tb;
   always @(posedge reg_clk) begin
     if (reg_checks_on && reg_rst_n === 1'b0 && reg_ack !== 1'b0)
       report_error("reg_ack not low while reg_rst_n is low");
+    if (reg_checks_on && rst_n === 1'b0 && reg_ack !== 1'b0)
+      report_error("reg_ack not low while rst_n is low");
   end
+
+  // reg_clk edge at which a change came, counting the edge at first_time as the first
+  function automatic int edge_index(realtime first_time, realtime change_time);
+    return $rtoi((change_time - first_time) / (2.0 * REG_HALF_PERIOD) + 0.5) + 1;
+  endfunction
 
   // register port driver
   task automatic reg_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] value);
     int waited;
     @(posedge reg_clk);
+    request_time = $realtime;
     reg_req <= 1;
     reg_we <= write;
     reg_addr <= 6'(address);
@@ -708,6 +729,7 @@ module dbf_tb;
         finish_fail($sformatf("no reg_ack within %0d reg_clk cycles for a %s of address %0d", REG_TIMEOUT,
                               write ? "write" : "read", address));
     end while (reg_ack !== 1'b1);
+    ack_edges = edge_index(request_time, ack_rise_time);
     value = reg_rdata;
     if (!write) begin
       last_read_value = value;
@@ -1680,6 +1702,370 @@ module dbf_tb;
     finish_case(case_pairs);
   endtask
 
+  // reset releases
+  // Latencies count reg_clk edges from the one at which the host raises reg_req, as the first, to the one at
+  // which reg_ack rises. A host that samples at the edges sees it one edge later.
+  function automatic int plain_latency_bound();
+    return period_ns == REFERENCE_PERIOD ? 9 : 5;
+  endfunction
+
+  function automatic int release_latency_bound();
+    return plain_latency_bound() + 2;
+  endfunction
+
+  task automatic raise_write(input int address, input logic [31:0] data);
+    reg_req <= 1;
+    reg_we <= 1;
+    reg_addr <= 6'(address);
+    reg_wdata <= data;
+  endtask
+
+  // access in the first reg_clk cycle after a release
+  task automatic first_access(input bit write, input int address, input logic [31:0] data, input string what,
+                              output logic [31:0] value);
+    reg_access(write, address, data, value);
+    if (ack_edges > release_latency_bound())
+      report_error($sformatf("%s: reg_ack rose at edge %0d, bound %0d at %0.3f ns clk", what, ack_edges,
+                             release_latency_bound(), period_ns));
+    release_latency_worst = (ack_edges > release_latency_worst) ? ack_edges : release_latency_worst;
+    release_accesses++;
+  endtask
+
+  task automatic expect_services(input longint acks_before, input longint accesses_before, input longint count,
+                                 input string what);
+    if (acks_seen - acks_before != count)
+      report_error($sformatf("%0d acknowledges, expected %0d: %s", acks_seen - acks_before, count, what));
+    if (design_watched && accesses_taken - accesses_before != count)
+      report_error($sformatf("%0d accesses performed, expected %0d: %s", accesses_taken - accesses_before, count,
+                             what));
+  endtask
+
+  task automatic plain_latency();
+    logic [31:0] value;
+    repeat (8) @(posedge reg_clk);
+    reg_read(VERSION, value);
+    if (ack_edges > plain_latency_bound())
+      report_error($sformatf("plain read: reg_ack rose at edge %0d, documented %0d at %0.3f ns clk", ack_edges,
+                             plain_latency_bound(), period_ns));
+    $display("reset release: clk %0.3f ns, plain read acknowledged at edge %0d", period_ns, ack_edges);
+  endtask
+
+  // write raised while reg_rst_n is low and lowered before the release
+  task automatic write_in_register_reset(input int address, input logic [31:0] old_value, input logic [31:0] data,
+                                         input int edge_number);
+    string what;
+    logic [31:0] value;
+    longint acks_before;
+    longint accesses_before;
+    what = $sformatf("write of %08h to address %0d raised at edge %0d after reg_rst_n fell, %0.3f ns clk", data,
+                     address, edge_number, period_ns);
+    if (address == STATUS)
+      pulse_core_reset();
+    else
+      reg_write(address, old_value);
+    repeat (4) @(posedge reg_clk);
+    acks_before = acks_seen;
+    accesses_before = accesses_taken;
+
+    #(6.0 + 9.0 * edge_number);
+    reg_rst_n = 0;
+    repeat (edge_number) @(posedge reg_clk);
+    raise_write(address, data);
+    repeat (2) @(posedge reg_clk);
+    reg_req <= 0;
+    @(posedge reg_clk);
+    #11.0;
+    reg_rst_n = 1;
+    repeat (12) @(posedge reg_clk);
+    expect_services(acks_before, accesses_before, 0, what);
+
+    // register unchanged
+    reg_read(address, value);
+    if (address == STATUS && value[1] !== 1'b1)
+      report_error($sformatf("STATUS %08h after the %s: CORE_RESET cleared", value, what));
+    else if (address != STATUS && value !== old_value)
+      report_error($sformatf("address %0d read %08h after the %s, expected %08h", address, value, what, old_value));
+  endtask
+
+  // both resets low, released in the order given
+  // The later release comes delay reg_clk cycles after the other. In mode 1 a write raised at the edge before the
+  // later release is lowered at the next edge, and in mode 2 it is held over the release. In modes 0 and 1 a
+  // request follows in the first reg_clk cycle after the release.
+  task automatic release_both(input bit core_first, input int delay, input int mode);
+    string what;
+    string earlier;
+    string later;
+    string request_kind;
+    logic [31:0] value;
+    longint acks_before;
+    longint accesses_before;
+    longint accesses_at_release;
+    int first_edge;
+    int last_edge;
+    int waited;
+    realtime first_time;
+    earlier = "reg_rst_n";
+    later = "rst_n";
+    if (core_first) begin
+      earlier = "rst_n";
+      later = "reg_rst_n";
+    end
+    request_kind = "no request before";
+    if (mode == 1)
+      request_kind = "request dropped before";
+    else if (mode == 2)
+      request_kind = "request held over";
+    what = $sformatf("%s released %0d reg_clk cycles after %s, %s, %0.3f ns clk", later, delay, earlier, request_kind,
+                     period_ns);
+    repeat (4) @(posedge reg_clk);
+    acks_before = acks_seen;
+    accesses_before = accesses_taken;
+
+    // falls
+    #5.0;
+    reg_rst_n = 0;
+    #3.0;
+    rst_n = 0;
+    clear_link();
+
+    // releases
+    first_edge = 3;
+    last_edge = first_edge + delay;
+    for (int n = 1; n <= last_edge; n++) begin
+      @(posedge reg_clk);
+      if (mode != 0 && n == last_edge - 1)
+        raise_write(IRQ_ENABLE, mode == 1 ? 32'h4 : 32'h6);
+      if (mode == 1 && n == last_edge)
+        reg_req <= 0;
+      if (n == first_edge) begin
+        #12.0;
+        if (core_first)
+          rst_n = 1;
+        else
+          reg_rst_n = 1;
+      end
+      if (n == last_edge) begin
+        #((delay == 0) ? 2.0 : 14.0);
+        if (core_first)
+          reg_rst_n = 1;
+        else
+          rst_n = 1;
+      end
+    end
+    accesses_at_release = accesses_taken;
+    if (design_watched && accesses_at_release != accesses_before)
+      report_error($sformatf("%0d accesses performed while a reset was low: %s", accesses_at_release - accesses_before,
+                             what));
+
+    // request after the release, or the held one served
+    if (mode == 2) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        if (waited == 0)
+          first_time = $realtime;
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("no reg_ack within %0d reg_clk cycles: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b1);
+      reg_req <= 0;
+      waited = edge_index(first_time, ack_rise_time);
+      held_latency_worst = (waited > held_latency_worst) ? waited : held_latency_worst;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b0);
+    end else if (mode == 1) begin
+      first_access(1, CTRL, 32'h6, what, value);
+    end else begin
+      first_access(0, VERSION, '0, what, value);
+      if (value !== VERSION_VALUE)
+        report_error($sformatf("VERSION read %08h: %s", value, what));
+    end
+    repeat (12) @(posedge reg_clk);
+    expect_services(acks_before, accesses_before, 1, what);
+
+    // values
+    if (mode != 0) begin
+      reg_read(IRQ_ENABLE, value);
+      if (value !== (mode == 1 ? 32'h0 : 32'h6))
+        report_error($sformatf("IRQ_ENABLE read %08h, expected %08h: %s", value, mode == 1 ? 32'h0 : 32'h6, what));
+    end
+    if (mode == 1) begin
+      reg_read(CTRL, value);
+      if (value !== 32'h6)
+        report_error($sformatf("CTRL read %08h, expected 00000006: %s", value, what));
+    end
+  endtask
+
+  // one reset alone, released at an offset from a reg_clk edge
+  task automatic release_one(input bit core_cut, input real offset);
+    string what;
+    string reset_name;
+    logic [31:0] value;
+    reset_name = "reg_rst_n";
+    if (core_cut)
+      reset_name = "rst_n";
+    what = $sformatf("first read after a %s released %0.1f ns after a reg_clk edge, %0.3f ns clk", reset_name, offset,
+                     period_ns);
+    repeat (4) @(posedge reg_clk);
+    #7.0;
+    if (core_cut) begin
+      rst_n = 0;
+      clear_link();
+    end else begin
+      reg_rst_n = 0;
+    end
+    repeat (3) @(posedge reg_clk);
+    #(offset);
+    if (core_cut)
+      rst_n = 1;
+    else
+      reg_rst_n = 1;
+    first_access(0, VERSION, '0, what, value);
+    if (value !== VERSION_VALUE)
+      report_error($sformatf("VERSION read %08h: %s", value, what));
+  endtask
+
+  // write in flight cut by reg_rst_n, then a read in the first reg_clk cycle after the release
+  // The host lowers the write at the first edge after the fall, and every pulse spans that edge.
+  task automatic write_cut_then_read(input real offset, input real width);
+    string what;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    realtime fall_time;
+    bit acked;
+    what = $sformatf("read after a write cut by a %0.1f ns reg_rst_n %0.1f ns after reg_req, %0.3f ns clk", width,
+                     offset, period_ns);
+    reg_read(IRQ_ENABLE, old_value);
+    new_value = old_value ^ 32'h4;
+    repeat (4) @(posedge reg_clk);
+
+    raise_write(IRQ_ENABLE, new_value);
+    #(offset);
+    acked = (acks_this_request != 0);
+    reg_rst_n = 0;
+    fall_time = $realtime;
+    @(posedge reg_clk);
+    reg_req <= 0;
+    #(fall_time + width - $realtime);
+    reg_rst_n = 1;
+    first_access(0, VERSION, '0, what, value);
+    if (value !== VERSION_VALUE)
+      report_error($sformatf("VERSION read %08h: %s", value, what));
+
+    // whole or not at all
+    reg_read(IRQ_ENABLE, value);
+    if (acked && value !== new_value)
+      report_error($sformatf("IRQ_ENABLE read %08h after its write of %08h was acknowledged: %s", value, new_value,
+                             what));
+    else if (value !== old_value && value !== new_value)
+      report_error($sformatf("IRQ_ENABLE read %08h, expected %08h or %08h: %s", value, old_value, new_value, what));
+    flight_outcomes = {flight_outcomes, value === new_value ? " done" : " dropped"};
+  endtask
+
+  // read of STATUS cut by rst_n just before the edge that would acknowledge it
+  // reg_rdata still holds the VERSION read when rst_n falls, and rst_n clears it.
+  task automatic read_cut_by_core_reset();
+    string what;
+    logic [31:0] value;
+    int changes_before;
+    what = $sformatf("read of STATUS cut by rst_n at its acknowledge, %0.3f ns clk", period_ns);
+    reg_expect(VERSION, '1, VERSION_VALUE, {"VERSION before the ", what});
+    repeat (6) @(posedge reg_clk);
+    changes_before = next_state_changes;
+    cycle_aimed_at = 0;
+    fork
+      reg_read(STATUS, value);
+      begin
+        drop_reset_in_cycle(1, 0.0);
+        #0.001;
+        if (reg_rdata !== 32'h0)
+          report_error($sformatf("reg_rdata %08h just after rst_n fell: %s", reg_rdata, what));
+        repeat (3) begin
+          @(posedge reg_clk);
+          if (reg_rdata !== 32'h0)
+            report_error($sformatf("reg_rdata %08h while rst_n is low: %s", reg_rdata, what));
+        end
+        #9.0;
+        rst_n = 1;
+      end
+    join
+    if (design_watched && !cycle_aimed_at)
+      report_error({"finish not high when rst_n fell: ", what});
+    if (value !== 32'h3)
+      report_error($sformatf("STATUS read %08h after the release, expected 00000003: %s", value, what));
+    if (next_state_changes != changes_before)
+      report_error($sformatf("%0d next-state changes between clock edges: %s", next_state_changes - changes_before,
+                             what));
+  endtask
+
+  task automatic reset_releases();
+    release_latency_worst = 0;
+    held_latency_worst = 0;
+    release_accesses = 0;
+    $display("reset release: clk %0.3f ns", period_ns);
+    plain_latency();
+
+    // requests while reg_rst_n is low
+    for (int k = 1; k <= 3; k++) begin
+      write_in_register_reset(IRQ_ENABLE, 32'h2, 32'h4, k);
+      write_in_register_reset(CTRL, 32'h0, 32'h6, k);
+      write_in_register_reset(STATUS, 32'h0, 32'h2, k);
+    end
+
+    // both resets low
+    for (int delay = 0; delay <= 3; delay++)
+      for (int mode = 0; mode <= 2; mode++) begin
+        release_both(1, delay, mode);
+        release_both(0, delay, mode);
+      end
+
+    // each reset alone
+    foreach (RELEASE_OFFSETS[k]) begin
+      release_one(0, RELEASE_OFFSETS[k]);
+      release_one(1, RELEASE_OFFSETS[k]);
+    end
+
+    // write in flight
+    flight_outcomes = "";
+    foreach (FLIGHT_WIDTHS[w])
+      foreach (FLIGHT_OFFSETS[k])
+        write_cut_then_read(FLIGHT_OFFSETS[k], FLIGHT_WIDTHS[w]);
+    $display("reset release: writes cut by reg_rst_n:%s", flight_outcomes);
+
+    read_cut_by_core_reset();
+    $display("reset release: clk %0.3f ns, %0d first accesses after a release, latest acknowledge at edge %0d (bound %0d), held requests served within %0d edges",
+             period_ns, release_accesses, release_latency_worst, release_latency_bound(), held_latency_worst);
+  endtask
+
+  // reset release test
+  // The host drives the port only at reg_clk edges, as in the reset crossing test.
+  task automatic run_reset_release();
+    load_case("small");
+    power_up();
+    check_reset_values();
+    next_state_checks_on = 1;
+    reset_releases();
+    period_ns = REFERENCE_PERIOD;
+    wait_cycles(4);
+    reset_releases();
+    next_state_checks_on = 0;
+    $display("reset release: %0d next-state changes between edges", next_state_changes);
+
+    // pair stream after the releases
+    reset_core_domain();
+    load_case("small");
+    configure(case_cores);
+    start_traffic();
+    wait_case_done();
+    finish_case(case_pairs);
+  endtask
+
   // run selection
   // A run may name several tests, separated by commas, which follow one another from power-up in one
   // simulation. Each starts with its own clock period, link and egress settings and random numbers.
@@ -1788,6 +2174,13 @@ module dbf_tb;
         out_ready_percent = 80;
         random_arbiter = 1;
         run_reset_crossing();
+      end
+      "reset_release": begin
+        in_gap_percent = 10;
+        out_mode = 1;
+        out_ready_percent = 80;
+        random_arbiter = 1;
+        run_reset_release();
       end
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
