@@ -186,9 +186,9 @@ idle-state-fault:
 	$(call run_fault,idle-state,$(IDLE_DIR)/fault/root_enable.log,( $(call idle_state,$(IDLE_DIR)/fault/root_enable, \
 		$(IDLE_FAULT_FILE) +idle_fault=root_enable) ),first u_datapath_gate.u_cell.GATE high)
 
-# Reset crossing on the RTL: the bench's reg_reset and reset_crossing runs with the next-state checkers that
-# tb/dbf_tb.sv binds into the register block and port when NEXT_STATE_CHECK is defined. IDLE_DESIGN names the
-# revision, as for the idle state. The check passes only on the bench's pass, with writes cut, the checkers
+# Reset crossing on the RTL: the bench's reg_reset, reset_crossing and reset_release run with the next-state
+# checkers that tb/dbf_tb.sv binds into the register block and port when NEXT_STATE_CHECK is defined.
+# IDLE_DESIGN names the revision, as for the idle state. The check passes only on the bench's pass, with writes cut, the checkers
 # present and no next state changed between edges.
 RESET_CROSSING_DIR = $(CHECKS_DIR)/reset-crossing
 
@@ -202,7 +202,7 @@ rm -rf $(1) && mkdir -p $(1); \
 	start=$$(date +%s); \
 	( cd $(1) && timeout $(NETSIM_TIMEOUT) $(POPPY) sim $(NETSIM_MODELS) -f sources.f $(2) +define+NEXT_STATE_CHECK \
 	  -nospecify --top $$top \
-	  --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) +test=reg_reset,reset_crossing > run.log 2>&1; \
+	  --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) +test=reg_reset,reset_crossing,reset_release > run.log 2>&1; \
 	  echo $$? > run.status ); \
 	seconds=$$(( $$(date +%s) - start )); \
 	summary=$$(sed -n 's/^reset crossing: \([0-9]* writes cut, [0-9]* accesses taken, .*\)$$/\1/p' $(1)/run.log | tail -1); \
