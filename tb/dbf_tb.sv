@@ -33,6 +33,8 @@ module dbf_tb;
   localparam real RELEASE_OFFSETS [3] = '{0.4, 18.5, 36.6};
   localparam real FLIGHT_OFFSETS [6] = '{12.0, 43.0, 61.0, 90.0, 125.0, 160.0};
   localparam real FLIGHT_WIDTHS [3] = '{40.0, 66.0, 110.0};
+  localparam int LONG_RESET_CYCLES = 16;
+  localparam int LONG_RESET_HOLDS [2] = '{1, 4};
 
   localparam int CTRL = 0;
   localparam int STATUS = 1;
@@ -2004,6 +2006,69 @@ module dbf_tb;
                              what));
   endtask
 
+  // two requests near the end of a long reg_rst_n, then an access in the first reg_clk cycle after the release
+  // The first request is held for held_cycles reg_clk cycles, the second for one, and the second is lowered lead
+  // cycles before the release. The port takes neither, so the access after the release keeps its bound. A port
+  // that loaded them would still be skipping both at the release, with no slot free for the access.
+  task automatic requests_before_release(input int held_cycles, input int lead, input bit write);
+    string what;
+    logic [31:0] value;
+    longint acks_before;
+    longint accesses_before;
+    int first_edge;
+    what = $sformatf("%s after requests held %0d and 1 cycles in a %0d-cycle reg_rst_n, the second lowered %0d cycles before the release, %0.3f ns clk",
+                     write ? "STATUS write" : "VERSION read", held_cycles, LONG_RESET_CYCLES, lead, period_ns);
+
+    // old values
+    if (write)
+      pulse_core_reset();
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(CTRL, 32'h0);
+    repeat (4) @(posedge reg_clk);
+    acks_before = acks_seen;
+    accesses_before = accesses_taken;
+
+    // requests in the reset
+    first_edge = LONG_RESET_CYCLES - held_cycles - 2 - lead;
+    #7.0;
+    reg_rst_n = 0;
+    for (int n = 1; n <= LONG_RESET_CYCLES; n++) begin
+      @(posedge reg_clk);
+      if (n == first_edge)
+        raise_write(IRQ_ENABLE, 32'h4);
+      if (n == first_edge + held_cycles || n == first_edge + held_cycles + 2)
+        reg_req <= 0;
+      if (n == first_edge + held_cycles + 1)
+        raise_write(CTRL, 32'h6);
+    end
+    #12.0;
+    reg_rst_n = 1;
+
+    // access after the release
+    if (write) begin
+      first_access(1, STATUS, 32'h2, what, value);
+    end else begin
+      first_access(0, VERSION, '0, what, value);
+      if (value !== VERSION_VALUE)
+        report_error($sformatf("VERSION read %08h: %s", value, what));
+    end
+    repeat (12) @(posedge reg_clk);
+    expect_services(acks_before, accesses_before, 1, what);
+
+    // values
+    reg_read(IRQ_ENABLE, value);
+    if (value !== 32'h2)
+      report_error($sformatf("IRQ_ENABLE read %08h, expected 00000002: %s", value, what));
+    reg_read(CTRL, value);
+    if (value !== 32'h0)
+      report_error($sformatf("CTRL read %08h, expected 00000000: %s", value, what));
+    if (write) begin
+      reg_read(STATUS, value);
+      if (value[1] !== 1'b0)
+        report_error($sformatf("STATUS read %08h, CORE_RESET not cleared: %s", value, what));
+    end
+  endtask
+
   task automatic reset_releases();
     release_latency_worst = 0;
     held_latency_worst = 0;
@@ -2023,6 +2088,13 @@ module dbf_tb;
       for (int mode = 0; mode <= 2; mode++) begin
         release_both(1, delay, mode);
         release_both(0, delay, mode);
+      end
+
+    // requests near the end of a long reg_rst_n
+    foreach (LONG_RESET_HOLDS[h])
+      for (int lead = 0; lead <= 3; lead++) begin
+        requests_before_release(LONG_RESET_HOLDS[h], lead, 0);
+        requests_before_release(LONG_RESET_HOLDS[h], lead, 1);
       end
 
     // each reset alone
