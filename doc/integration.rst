@@ -166,7 +166,9 @@ At power-up we assert both resets together with both clocks running, hold
 them for at least three ``reg_clk`` cycles, release ``reg_rst_n``, then
 release ``rst_n``. This is the order the testbench runs. No clock edge is
 needed while a reset is low, and a pulse of 10 ns or more is enough at any
-``clk`` rate.
+``clk`` rate. The resets may be released in either order. A register request
+made in the first ``reg_clk`` cycle after a release is acknowledged at most
+two ``reg_clk`` edges later than from an idle port (interface, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +176,9 @@ needed while a reset is low, and a pulse of 10 ns or more is enough at any
    * - Reset alone
      - What it does
    * - ``rst_n``
-     - Resets the ``clk`` domain: ingress (a pair in flight is dropped), all slots, the scheduler's counters, the datapath, the egress (blocks in it are lost), CTRL, IRQ_ENABLE and PAIR_COUNT. While it is low ``in_ready``, ``out_valid`` and ``reg_ack`` are low. A request still held at the release is served once after it. STATUS.CORE_RESET is set. After the release the block waits for CTRL.ENABLE and then returns one credit to each core.
+     - Resets the ``clk`` domain: ingress (a pair in flight is dropped), all slots, the scheduler's counters, the datapath, the egress (blocks in it are lost), CTRL, IRQ_ENABLE and PAIR_COUNT. While it is low ``in_ready``, ``out_valid`` and ``reg_ack`` are low, ``reg_rdata`` is 0 and no register request is performed. A request still held at the release is served once after it. STATUS.CORE_RESET is set. After the release the block waits for CTRL.ENABLE and then returns one credit to each core.
    * - ``reg_rst_n``
-     - Resets only the register handshake in the ``reg_clk`` domain: ``reg_ack`` falls and stays low. A request in progress is completed once without an acknowledge, and a request still held at the release is served once. Registers, filtering and egress are not affected.
+     - Resets only the register handshake in the ``reg_clk`` domain: ``reg_ack`` falls and stays low, and no request is performed while it is low. A request in progress is performed once or not at all, without an acknowledge, and a request still held at the release is served once after it. Registers, ``reg_rdata``, filtering and egress are not affected.
 
 Rules for the cores
 -------------------

@@ -402,7 +402,8 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 valid and holds them until ``reg_ack`` rises. The block performs the access
 once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host
 then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_rdata``
-holds the read value until the next read completes. The request and the
+holds the read value until the next read completes or ``rst_n`` clears it to
+0. The request and the
 acknowledge are each synchronized into the other clock domain, so an access
 is counted in cycles of both clocks. A host that raises ``reg_req`` at a
 ``reg_clk`` edge sees ``reg_ack`` high about four ``reg_clk`` cycles and four
@@ -413,7 +414,9 @@ cycles and two ``reg_clk`` cycles after the previous ``reg_ack`` rises. A
 request raised in the cycle after ``reg_ack`` falls is therefore acknowledged
 one edge later at the reference rate (the tenth), and later still with
 ``clk`` slower than ``reg_clk``. ``reg_ack`` falls at the first ``reg_clk``
-edge after ``reg_req`` falls.
+edge after ``reg_req`` falls. A request that the host lowers before
+``reg_ack`` rises is performed once or not at all, without an acknowledge, and
+the next request does not wait for it.
 
 Registers
 ~~~~~~~~~
@@ -505,24 +508,34 @@ two more edges after the release. A pulse of 10 ns or more is enough at any
 was being received), all slots, the scheduler's counters, the datapath, the
 egress and the registers CTRL, IRQ_ENABLE and PAIR_COUNT. Blocks that were in
 the egress are lost. While ``rst_n`` is low ``in_ready``, ``out_valid`` and
-``reg_ack`` are low, and a ``reg_ack`` that was high falls. A register
-request that the host still holds when ``rst_n`` is released is served once
-after the release and acknowledged then, even if it had been acknowledged
-before ``rst_n`` fell. A request that the host lowered before the release is
-not done again. STATUS.CORE_RESET is set. After the release the block waits
-for CTRL.ENABLE (which ``rst_n`` cleared) and then returns the four credits.
+``reg_ack`` are low, a ``reg_ack`` that was high falls, ``reg_rdata`` is 0,
+and no request is performed. A register request that the host still holds
+when ``rst_n`` is released is served once after the release and acknowledged
+then, even if it had been acknowledged before ``rst_n`` fell. A request that
+the host lowered before the release is not done. STATUS.CORE_RESET is set.
+After the release the block waits for CTRL.ENABLE (which ``rst_n`` cleared)
+and then returns the four credits.
 
 ``reg_rst_n`` alone resets the register port's handshake in the ``reg_clk``
-domain. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is low. A
-request in progress is completed once without an acknowledge, so a write
-takes effect whole. So is a request raised within two ``reg_clk`` edges
-after ``reg_rst_n`` falls. A request that the host holds when ``reg_rst_n``
-is released is served once after the release, even if it was already
-served, so a write-1-to-clear repeated this way also clears an event that
-came in between. The port takes it two ``reg_clk`` cycles later than after
-``rst_n``, and only once a request in progress has completed. The register
-contents, the filtering and the egress are not affected. The held address
-and data flip-flops have no reset.
+domain. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is low.
+From the moment ``reg_rst_n`` falls no request is performed: a request raised
+while it is low is not done while it is low, and never if the host lowers it
+before the release. A request in progress when ``reg_rst_n`` falls is
+performed once or not at all, so a write takes effect whole or not at all, and
+it is not acknowledged. A request that the host holds when ``reg_rst_n`` is
+released is served once after the release and acknowledged then, even if it
+was already served before the pulse, so a write-1-to-clear repeated this way
+also clears an event that came in between. The register contents,
+``reg_rdata``, the filtering and the egress are not affected.
+
+With both resets low, a request that the host holds is served once after the
+later release, in either order of release, and one that it lowers before then
+is not done. A request made in the first ``reg_clk`` cycle after the release
+of either reset, or of the later of the two, is acknowledged at most two
+``reg_clk`` edges later than from an idle port: by the seventh edge with
+``clk`` at 135 MHz and by the eleventh at the reference rate, counting the
+edge at which it is raised as the first. This holds with a request in
+progress at a ``reg_rst_n`` pulse too.
 
 Where requests meet
 -------------------

@@ -416,42 +416,65 @@ the register port's handshake and sets CORE_RESET; ``reg_rst_n`` does not
 reach ``clk``. ``test_mode`` bypasses the reset synchronizers and holds the
 SRAM enables off.
 
-A reset must not change, between two edges of a clock, the next state of a
-flip-flop on that clock that keeps its value through the reset. Such a
-flip-flop would take the old value, the new one or neither, each on its own,
-which zero-delay simulation never shows. The register port keeps to this
-rule as follows:
+No reset's asynchronous assertion may change, between two edges of a
+clock, the next state of a flip-flop on that clock that the reset does not
+clear. Such a flip-flop would take the old value, the new one or neither,
+each on its own, which zero-delay simulation never shows. Only the first
+stage of a synchronizer samples a signal that changes between its edges. The
+register port and the register block keep to this rule for every flip-flop:
 
-* ``rst_n`` clears both sides of the handshake at once. In ``reg_clk`` that
-  is the request, its acknowledge state, the abandoned flag, the done
-  synchronizer and ``reg_ack``; in ``clk`` the request synchronizer and the
-  done level. Of the flip-flops that they feed, only the held address, write
-  flag, data and read data are not cleared by ``rst_n``. These have no reset
-  and are loaded again before they are used.
-* ``reg_rst_n`` clears only ``reg_ack`` at once. The rest of the ``reg_clk``
-  side sees it through a second synchronizer (``u_reg_hold_sync``), two edges
-  after its reset synchronizer. From that edge on no request starts, the
-  acknowledge state is cleared, and a request in flight completes in ``clk``
-  without an acknowledge. The ``clk`` side and the registers never see
-  ``reg_rst_n``, so a write that it interrupts lands whole, and CORE_RESET
-  sees it only at ``reg_clk`` edges.
-* Only the first stage of a synchronizer samples a signal that changes
-  between its edges.
+* ``rst_n`` clears both sides of the handshake at once, through its copy in
+  each domain: in ``reg_clk`` the slots' requests, flags and held fields, the
+  acknowledge state, ``reg_ack``, ``reg_rdata`` and the done synchronizers; in
+  ``clk`` the request, go and abandoned synchronizers, the turn, the done and
+  clear levels, and the register block's read data. Every ``reg_clk``
+  flip-flop that these feed is cleared or set by ``rst_n`` as well.
+* ``reg_rst_n`` clears only two kinds of ``reg_clk`` flip-flop at once: the
+  slots' go levels and ``reg_ack``. Nothing in ``reg_clk`` reads either. The
+  rest of the ``reg_clk`` side sees ``reg_rst_n`` only as data, at its edges:
+  ``reg_open``, a free-running two-flop synchronizer of the pin, stops new
+  requests from two edges after the fall until the edge at which the reset
+  synchronizer releases; the fall of ``reg_hold_n``, a synchronizer of the
+  reset synchronizer's output, abandons a request in progress and clears the
+  acknowledge state once per pulse, however short. ``reg_rst_n`` never
+  reaches ``clk``: a go level is cleared only in ``reg_clk``, and ``clk``
+  sees it through its own synchronizer, so an access is performed whole or
+  not at all.
+
+The data flip-flops without a reset, in the ingress skid buffer, the
+sequencer, the filters, the transpose and reorder buffers and the egress,
+are outside this rule: ``rst_n`` can change their next state between edges,
+it discards what they hold, and they are loaded again before they are read.
 
 A reset synchronizer releases its domain at the second rising clock edge
-after its input rises. After ``rst_n`` the ``reg_clk`` side can pass a
-request before the ``clk`` side is released. The request is a level, so the
-``clk`` side takes it at its first edge after its own release, and a request
-made in the first ``reg_clk`` cycle after the release is served normally at
-any rate. After ``reg_rst_n`` a new request starts two ``reg_clk`` cycles
-later, once the second synchronizer is released. A request in flight must
-complete first, and its done level must fall again, so that the new request
-cannot be acknowledged with the interrupted access's done level or read data.
+after its input rises, and the port takes a request from that edge on. After
+``rst_n`` the ``reg_clk`` side can load a request before the ``clk`` side is
+released; the request and its go are levels, so the ``clk`` side takes them at
+its first edge after its own release. After ``reg_rst_n``, ``reg_open`` rises
+at the same edge as the reset synchronizer's output, within one edge when the
+two synchronizers resolve the rising pin differently. A request made in the
+first ``reg_clk`` cycle after either release is therefore acknowledged at most
+two edges later than from an idle port.
 
-The register port passes a request as a level: ``reg_req`` is synchronized
-into ``clk``, the access is done once on its rising edge, and a done level is
-synchronized back to raise ``reg_ack``. Address, write flag and data are held
-by the host and sampled in ``clk`` only after the synchronized request, so they
+Each request travels in one of two slots, loaded in turn. A slot holds its
+write flag, address and the three writable data bits from the load until its
+done level has returned, and passes three levels into ``clk``: the request,
+go and abandoned. ``clk`` takes the slots in the order loaded. It performs a
+slot's access once its go level has passed the synchronizer, and skips the
+access, returning the done level without it, when the abandoned level passes
+first. A request that the host lowers before ``reg_ack``, and one in progress
+at a ``reg_rst_n`` pulse, is abandoned; whatever ``clk`` does with it, the
+next request loads into the other slot without waiting for its done level.
+Only one request is in progress at a time, so a request that completes
+normally still waits for the previous done level to clear, as the interface
+gives. A performed CORE_RESET clear returns with its slot's done level
+(``clear_level``), since the other slot's access can follow before
+``reg_clk`` sees the first.
+
+The register port passes each request as levels: they are synchronized into
+``clk``, the access is done once on a rising edge, and a done level is
+synchronized back to raise ``reg_ack``. The held address, write flag and data
+are sampled in ``clk`` only after the slot's synchronized go level, so they
 need no synchronizer of their own.
 
 SRAM timing budgets
@@ -663,29 +686,41 @@ kept. The models leave out samples, the link's beats, port arbitration, the
 register port and late change B; ``model/models.rst`` lists what else they
 leave out.
 
-The bench's ``reset_crossing`` test shares a run with ``reg_reset``, since
-sign-off takes at most twelve bench runs. It drops ``reg_rst_n`` in the
-access cycle of CTRL, IRQ_ENABLE and STATUS writes, and ``rst_n`` in the
-``reg_clk`` cycle in which the done level completes a write, with ``clk`` at
-135 MHz and at the reference rate and pulses of 10, 45 and 160 ns. It checks
-that each write lands whole or not at all (ENABLE, CORES and the restart
-together), that ``reg_ack`` rises only while both resets are high, and that
-a request held at a release is served once after it. Sign-off's bench may not
-reach into the design, so the next-state checkers that ``tb/dbf_tb.sv`` binds
-into ``dbf_regs`` and ``dbf_regport`` are compiled only with
-``NEXT_STATE_CHECK``, and the own check ``make reset-crossing`` runs them. A
-checker fails when the next state of a watched flip-flop changes between
-edges of its clock while its asynchronous clear is inactive. The watched
-flip-flops are CTRL, IRQ_ENABLE, the restart, the CORE_RESET clear and the
-done pulse in ``dbf_regs``, and the request, both acknowledge flip-flops,
-the abandoned flag, CORE_RESET, the held address, write flag and data and
-the read data in ``dbf_regport`` (the held ones while ``rst_n`` is high).
+The bench's ``reset_crossing`` and ``reset_release`` tests share a run with
+``reg_reset``, since sign-off takes at most twelve bench runs.
+``reset_crossing`` drops ``reg_rst_n`` in the access cycle of CTRL,
+IRQ_ENABLE and STATUS writes, and ``rst_n`` in the ``reg_clk`` cycle in which
+the done level completes a write, with ``clk`` at 135 MHz and at the
+reference rate and pulses of 10, 45 and 160 ns. It checks that each write
+lands whole or not at all (ENABLE, CORES and the restart together), that
+``reg_ack`` rises only while both resets are high, and that a request held at
+a release is served once after it. ``reset_release``, at both rates, raises
+writes at each of the first three ``reg_clk`` edges after ``reg_rst_n`` falls
+and lowers them before the release; releases both resets in either order, 0
+to 3 cycles apart, with requests raised just before (and lowered) and just
+after the later release, and with one held over it; measures the first
+access after each reset alone and after a pulse that cuts a write in flight;
+raises and lowers two requests near the end of a long ``reg_rst_n``; and cuts
+a read with ``rst_n`` just before its acknowledge. Nothing raised during a
+reset may take effect, a held request must take effect once, and the first
+access after a release must be acknowledged by the seventh edge at 135 MHz
+and the eleventh at the reference rate.
+
+Sign-off's bench may not reach into the design, so the next-state checkers
+that ``tb/dbf_tb.sv`` binds into ``dbf_regs`` and ``dbf_regport`` are compiled
+only with ``NEXT_STATE_CHECK``, and the own check ``make reset-crossing`` runs
+the three tests with them; they also count the accesses. A checker fails when
+the next state of a watched flip-flop changes between edges of its clock
+while its asynchronous clear is inactive. It watches every flip-flop of the
+register block, and every flip-flop of the register port that is not a
+synchronizer stage, each against the clear that the RTL gives it.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 947ec43, the last change under ``rtl/``, which
-mended the register port's reset crossings (Clocks, resets and modes). The
+The RTL is frozen at commit 05b5882, the last change under ``rtl/``, which
+gave the register port its go levels and two slots (Clocks, resets and
+modes). The
 first routed layout and its sign-off run (runs/route-1.rst, runs/signoff-1.rst)
 called for no RTL change: their misses were mended in the layout, the scan
 stitch and the sign-off configuration, except the netlist's size, which needs

@@ -79,7 +79,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  Egress link
  -----------
  
-@@ -459,7 +530,7 @@
+@@ -462,7 +533,7 @@
       - 2
       - W1C
       - 0
@@ -88,7 +88,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 2
       - IRQ_ENABLE
       - 1
-@@ -471,7 +542,7 @@
+@@ -474,7 +545,7 @@
       - 2
       - RW
       - 0
@@ -97,7 +97,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 3
       - PAIR_COUNT
       - 31:0
-@@ -486,10 +557,22 @@
+@@ -489,10 +560,22 @@
       - block version
  
  ``reg_irq`` is high while ``(STATUS & IRQ_ENABLE) & 0x6`` is not zero. CTRL,
@@ -124,7 +124,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  Resets
  ------
-@@ -503,7 +586,8 @@
+@@ -506,7 +589,8 @@
  
  ``rst_n`` alone resets the ``clk`` domain: the ingress (including a pair that
  was being received), all slots, the scheduler's counters, the datapath, the
@@ -132,9 +132,9 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +egress, the row-order check and the registers CTRL, IRQ_ENABLE, PAIR_COUNT
 +and STATUS.ROW_ERR. Blocks that were in
  the egress are lost. While ``rst_n`` is low ``in_ready``, ``out_valid`` and
- ``reg_ack`` are low, and a ``reg_ack`` that was high falls. A register
- request that the host still holds when ``rst_n`` is released is served once
-@@ -546,8 +630,8 @@
+ ``reg_ack`` are low, a ``reg_ack`` that was high falls, ``reg_rdata`` is 0,
+ and no request is performed. A register request that the host still holds
+@@ -559,8 +643,8 @@
       - the slot's last block read and a new header from core ``c``
       - cannot meet: the core has no credit until the read has happened and ``in_credit[c]`` has pulsed
     * - STATUS bit
@@ -145,7 +145,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - STATUS or PAIR_COUNT
       - a read and an update in the same cycle
       - the read returns the old or the new value; either is correct
-@@ -580,3 +664,8 @@
+@@ -593,3 +677,8 @@
  pairs in flight finish, so pairs that were already waiting in their slots
  when it was cleared become free together. They start one after another, the
  lowest row first, once ENABLE is set again.
@@ -175,8 +175,8 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -460,6 +460,11 @@
- by the host and sampled in ``clk`` only after the synchronized request, so they
+@@ -483,6 +483,11 @@
+ are sampled in ``clk`` only after the slot's synchronized go level, so they
  need no synchronizer of their own.
  
 +Late change B adds a second interrupt source in the ``clk`` domain. The
@@ -187,7 +187,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  SRAM timing budgets
  -------------------
  
-@@ -639,13 +644,66 @@
+@@ -662,13 +667,66 @@
  because the lag flags are registered and the pick runs in every cycle in
  which the scheduler's start register is free.
  

@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -557,3 +557,26 @@
+@@ -570,3 +570,26 @@
     * - Credit return and header
       - a credit pulse for one core and a header from another
       - independent
@@ -74,7 +74,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Clocks, resets and modes
  ------------------------
-@@ -619,6 +625,20 @@
+@@ -642,6 +648,20 @@
  each core's arrival position (row and column), the scheduler keeps the
  leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
  
