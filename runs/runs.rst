@@ -263,6 +263,24 @@ record below that names its commit.
      - +0.029 (sign-off)
      - 0
      - DRC and LVS clean, 0 routing violations
+   * - `release-6 <release-6.rst>`_ base
+     - ``make signoff`` on commit f043103 from a plain, empty build folder: SIGNOFF PASS
+     - 111,390 logic cells
+     - 2,389,463 (46.6%)
+     - +0.198 (sign-off, slow)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-6 <release-6.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (change B's cell count)
+     - 333 added and 4 moved by change B (23 added, 7 removed by change A)
+     - 2,394,930 (46.7%)
+     - +0.198 (sign-off, slow)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
 
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
