@@ -44,6 +44,7 @@ module dbf_regport (
   logic       current;
   logic       current_next;
   logic       load;
+  logic       loaded;
   logic       acknowledge;
   logic       acked_next;
   logic       acked;
@@ -114,7 +115,9 @@ module dbf_regport (
     end
   end
 
-  // One edge per reg_rst_n pulse, after every request loaded before the pulse and before any loaded after it
+  // One edge per reg_rst_n pulse, two or three edges after its fall. A request loaded at the edge before it was
+  // loaded after the fall, since reg_hold_n's first stage had already sampled reg_reset_n low, and it could not
+  // raise go before then; every request loaded earlier may have been performed before the pulse.
   assign reg_hold_fall = reg_hold_last_n && !reg_hold_n;
 
   // Done levels into reg_clk
@@ -129,8 +132,9 @@ module dbf_regport (
 
   // Request and acknowledge
   // Each slot carries a request through a whole round trip with clk, which performs it once go has passed and
-  // skips it if abandoned passes first. A request in progress at a reg_rst_n pulse is abandoned, so that a held
-  // request is served once after it. No reset reaches the slots' requests, flags and fields between edges:
+  // skips it if abandoned passes first. A request loaded before a reg_rst_n pulse is abandoned at reg_hold_fall,
+  // so that a held request is served once after it; one loaded after the fall (loaded) is kept, and go rises for
+  // it after the release. A slot whose request ends without an acknowledge no longer holds up the next load. No reset reaches the slots' requests, flags and fields between edges:
   // reg_rst_n clears go at once, and reaches the rest only through reg_open and reg_hold_n.
   assign current = !slot;
   assign idle_slot = ~request & ~done_seen;
@@ -148,7 +152,7 @@ module dbf_regport (
       abandoned_next[s] = abandoned[s];
       if ((load && slot == 1'(s)) || finish[s]) begin
         abandoned_next[s] = 1'b0;
-      end else if (request[s] && current == 1'(s) && (!reg_req || reg_hold_fall)) begin
+      end else if (request[s] && current == 1'(s) && (!reg_req || (reg_hold_fall && !loaded))) begin
         abandoned_next[s] = 1'b1;
       end
     end
@@ -161,14 +165,17 @@ module dbf_regport (
       abandoned <= 2'b00;
       dropped <= 2'b00;
       acked <= 1'b0;
+      loaded <= 1'b0;
     end else begin
       if (load) begin
         slot <= !slot;
       end
       request <= request_next;
       abandoned <= abandoned_next;
-      dropped <= (dropped | (abandoned_next & ~abandoned)) & ~({1'b0, load} << slot);
+      dropped <= (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current)))
+                 & ~({1'b0, load} << slot);
       acked <= acked_next;
+      loaded <= load;
     end
   end
 
