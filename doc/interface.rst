@@ -522,7 +522,7 @@ From the moment ``reg_rst_n`` falls no request is performed: a request raised
 while it is low is not done while it is low, and never if the host lowers it
 before the release. A request in progress when ``reg_rst_n`` falls is
 performed once or not at all, so a write takes effect whole or not at all, and
-it is not acknowledged. A request that the host holds when ``reg_rst_n`` is
+it is not acknowledged. A read performed this way may load ``reg_rdata``. A request that the host holds when ``reg_rst_n`` is
 released is served once after the release and acknowledged then, even if it
 was already served before the pulse, so a write-1-to-clear repeated this way
 also clears an event that came in between. The register contents,

@@ -435,8 +435,11 @@ register port and the register block keep to this rule for every flip-flop:
   ``reg_open``, a free-running two-flop synchronizer of the pin, stops new
   requests from two edges after the fall until the edge at which the reset
   synchronizer releases; the fall of ``reg_hold_n``, a synchronizer of the
-  reset synchronizer's output, abandons a request in progress and clears the
-  acknowledge state once per pulse, however short. ``reg_rst_n`` never
+  reset synchronizer's output, abandons the request in progress and clears the
+  acknowledge state once per pulse, however short. A request loaded at the
+  edge just before that fall is kept, because it was loaded after the pin fell
+  (``reg_hold_n``'s first stage had already sampled the reset low), so its go
+  level could not rise before the pulse. It rises after the release. ``reg_rst_n`` never
   reaches ``clk``: a go level is cleared only in ``reg_clk``, and ``clk``
   sees it through its own synchronizer, so an access is performed whole or
   not at all.
@@ -452,9 +455,13 @@ after its input rises, and the port takes a request from that edge on. After
 released; the request and its go are levels, so the ``clk`` side takes them at
 its first edge after its own release. After ``reg_rst_n``, ``reg_open`` rises
 at the same edge as the reset synchronizer's output, within one edge when the
-two synchronizers resolve the rising pin differently. A request made in the
-first ``reg_clk`` cycle after either release is therefore acknowledged at most
-two edges later than from an idle port.
+two synchronizers resolve the rising pin differently. A pulse that lies
+between two edges never reaches ``reg_open``, so a request raised at the first
+edge after it loads at the next edge. That is the edge before ``reg_hold_n``
+falls, and the request is kept. Its go level rises one edge after the load,
+when the reset synchronizer has released. A request made in the first
+``reg_clk`` cycle after either release is therefore acknowledged at most two
+edges later than from an idle port.
 
 Each request travels in one of two slots, loaded in turn. A slot holds its
 write flag, address and the three writable data bits from the load until its
@@ -463,11 +470,12 @@ go and abandoned. ``clk`` takes the slots in the order loaded. It performs a
 slot's access once its go level has passed the synchronizer, and skips the
 access, returning the done level without it, when the abandoned level passes
 first. A request that the host lowers before ``reg_ack``, and one in progress
-at a ``reg_rst_n`` pulse, is abandoned; whatever ``clk`` does with it, the
+at a ``reg_rst_n`` pulse, is abandoned. Whatever ``clk`` does with it, the
 next request loads into the other slot without waiting for its done level.
-Only one request is in progress at a time, so a request that completes
-normally still waits for the previous done level to clear, as the interface
-gives. A performed CORE_RESET clear returns with its slot's done level
+The same holds for a request whose done level returns without an
+acknowledge, because the host has lowered it or ``reg_hold_n`` is low. Only
+one request is in progress at a time, so a request that is acknowledged still
+waits for the previous done level to clear, as the interface gives. A performed CORE_RESET clear returns with its slot's done level
 (``clear_level``), since the other slot's access can follow before
 ``reg_clk`` sees the first.
 
