@@ -30,10 +30,12 @@ global_route -end_incremental -allow_congestion -congestion_iterations $congesti
 
 # The incremental route keeps the first route's wires and can leave a track or two of overflow beside the
 # repaired nets, which it marks. Only then is the whole design routed once more, since a new route of a clean
-# design can leave a track of its own.
+# design can leave a track of its own. That route weighs no net by its slack: with the weights, critical nets
+# kept their short paths past the line-buffer macros' lower corners, where a gcell has 3 tracks, and the route
+# ended with a track of overflow (runs/route-5.rst).
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
-    global_route -allow_congestion -congestion_iterations $congestion_iterations \
+    global_route -allow_congestion -congestion_iterations $congestion_iterations -critical_nets_percentage 0 \
         -congestion_report_file $reports/9_global_route_congestion.rpt -verbose
 }
 
