@@ -133,9 +133,11 @@ module dbf_regport (
   // Request and acknowledge
   // Each slot carries a request through a whole round trip with clk, which performs it once go has passed and
   // skips it if abandoned passes first. A request loaded before a reg_rst_n pulse is abandoned at reg_hold_fall,
-  // so that a held request is served once after it; one loaded after the fall (loaded) is kept, and go rises for
-  // it after the release. A slot whose request ends without an acknowledge no longer holds up the next load. No reset reaches the slots' requests, flags and fields between edges:
-  // reg_rst_n clears go at once, and reaches the rest only through reg_open and reg_hold_n.
+  // so that a held request is served once after it. One loaded after the fall (loaded) is kept, and its go rises
+  // after the release. A slot whose request ends without an acknowledge no longer holds up the next load, nor
+  // does one that has finished but whose done level is still up at reg_hold_fall, since the pulse may have held
+  // its reg_ack low. No reset reaches the slots' requests, flags and fields between edges: reg_rst_n clears go at
+  // once, and reaches the rest only through reg_open and reg_hold_n.
   assign current = !slot;
   assign idle_slot = ~request & ~done_seen;
   assign free_slot = idle_slot | dropped;
@@ -172,7 +174,8 @@ module dbf_regport (
       end
       request <= request_next;
       abandoned <= abandoned_next;
-      dropped <= (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current)))
+      dropped <= (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current))
+                  | ({2{reg_hold_fall}} & ~request & done_seen))
                  & ~({1'b0, load} << slot);
       acked <= acked_next;
       loaded <= load;
