@@ -2379,6 +2379,7 @@ module dbf_regport_next_state_check (
   input logic [31:0]      reg_wdata,
   input logic [1:0]       done_seen,
   input logic             slot,
+  input logic             loaded,
   input logic [1:0]       request,
   input logic [1:0]       go,
   input logic [1:0]       abandoned,
@@ -2439,7 +2440,8 @@ module dbf_regport_next_state_check (
   assign current_next = load ? slot : current;
   assign acked_next = (acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked;
   assign reg_hold_fall = reg_hold_last_n && !reg_hold_n;
-  assign dropped_next = (dropped | (abandoned_next & ~abandoned)) & ~({1'b0, load} << slot);
+  assign dropped_next = (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current)))
+                        & ~({1'b0, load} << slot);
 
   always_comb begin
     held_we_next = held_we;
@@ -2455,13 +2457,14 @@ module dbf_regport_next_state_check (
       abandoned_next[s] = abandoned[s];
       if ((load && slot == 1'(s)) || finish[s])
         abandoned_next[s] = 1'b0;
-      else if (request[s] && current == 1'(s) && (!reg_req || reg_hold_fall))
+      else if (request[s] && current == 1'(s) && (!reg_req || (reg_hold_fall && !loaded)))
         abandoned_next[s] = 1'b1;
       go_next[s] = request_next[s] && (go[s] || (current_next == 1'(s) && reg_req && !abandoned_next[s]));
     end
   end
 
   dbf_next_state_watch u_slot (.clock(reg_clk), .clear_n(core_reset_n), .next(load ? !slot : slot));
+  dbf_next_state_watch u_loaded (.clock(reg_clk), .clear_n(core_reset_n), .next(load));
   dbf_next_state_watch #(.WIDTH(2)) u_request (.clock(reg_clk), .clear_n(core_reset_n), .next(request_next));
   dbf_next_state_watch #(.WIDTH(2)) u_abandoned (.clock(reg_clk), .clear_n(core_reset_n), .next(abandoned_next));
   dbf_next_state_watch #(.WIDTH(2)) u_dropped (.clock(reg_clk), .clear_n(core_reset_n), .next(dropped_next));
@@ -2518,9 +2521,9 @@ bind dbf_regport dbf_regport_next_state_check u_next_state_check (
   .reg_clk(reg_clk), .clk(clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .core_reset_n(core_reset_n),
   .ack_reset_n(ack_reset_n), .rst_n_sync(rst_n_sync), .reg_open(reg_open), .reg_hold_n(reg_hold_n),
   .reg_hold_last_n(reg_hold_last_n), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr),
-  .reg_wdata(reg_wdata), .done_seen(done_seen), .slot(slot), .request(request), .go(go), .abandoned(abandoned),
-  .dropped(dropped), .acked(acked), .reg_ack(reg_ack), .held_we(held_we), .held_addr(held_addr),
-  .held_wdata(held_wdata), .rdata(rdata), .reg_rdata(reg_rdata), .core_reset(core_reset),
+  .reg_wdata(reg_wdata), .done_seen(done_seen), .slot(slot), .loaded(loaded), .request(request), .go(go),
+  .abandoned(abandoned), .dropped(dropped), .acked(acked), .reg_ack(reg_ack), .held_we(held_we),
+  .held_addr(held_addr), .held_wdata(held_wdata), .rdata(rdata), .reg_rdata(reg_rdata), .core_reset(core_reset),
   .request_seen(request_seen), .go_seen(go_seen), .drop_seen(drop_seen), .request_taken(request_taken),
   .done_level(done_level), .clear_level(clear_level), .turn(turn), .done_slot(done_slot), .done(done),
   .core_reset_clear(core_reset_clear)
