@@ -36,6 +36,13 @@ module dbf_tb;
   localparam int LONG_RESET_CYCLES = 16;
   localparam int LONG_RESET_HOLDS [2] = '{1, 4};
 
+  // short reg_rst_n pulses, in ns from a reg_clk edge; some lie between two edges and some span one
+  localparam real PULSE_OFFSETS [8] = '{0.5, 5.0, 12.0, 18.5, 24.0, 28.0, 33.0, 36.5};
+  localparam real PULSE_WIDTHS [3] = '{10.0, 20.0, 30.0};
+  localparam int PULSE_FALL_EDGES = 6;
+  localparam int PULSE_IDLE = 0;
+  localparam int PULSE_LOWERED = 1;
+
   localparam int CTRL = 0;
   localparam int STATUS = 1;
   localparam int IRQ_ENABLE = 2;
@@ -189,6 +196,13 @@ module dbf_tb;
   int held_latency_worst = 0;
   int release_accesses = 0;
   string flight_outcomes = "";
+  longint address_accesses [64] = '{default: 0};
+  realtime host_drive_time = -1.0;
+  int pulse_requests = 0;
+  int pulse_latency_worst [2] = '{0, 0};
+  string pulse_worst_case [2] = '{"", ""};
+  logic [31:0] pulse_control = '0;
+  logic [31:0] pulse_enable = '0;
 
   // random numbers
   logic [31:0] random_state = 32'h2545F491;
@@ -2069,6 +2083,177 @@ module dbf_tb;
     end
   endtask
 
+  // request over a short reg_rst_n pulse, then one in the first reg_clk cycle after the release
+  // The host raises a write of IRQ_ENABLE or a read of VERSION at a reg_clk edge, and the pulse falls offset ns
+  // after edge fall_edge, counting that one as the first. The host lowers that request 2 ps after the fall
+  // (PULSE_LOWERED), so that the next-state checkers can tell its change from the reset's; in PULSE_IDLE it
+  // raises none. After the release it raises a read or write of CTRL at the first reg_clk edge.
+  task automatic request_over_pulse(input int mode, input bit cut_write, input int fall_edge,
+                                    input real offset, input real width, input bit next_write);
+    string what;
+    string cut_kind;
+    string next_kind;
+    logic [31:0] cut_enable;
+    logic [31:0] next_control;
+    logic [31:0] value;
+    longint acks_before;
+    longint acks_at_fall;
+    longint accesses_before;
+    longint accesses_at_fall;
+    longint accesses_at_release;
+    longint cut_before;
+    longint cut_at_fall;
+    longint cut_at_release;
+    longint control_before;
+    longint cut_count;
+    longint control_count;
+    int cut_address;
+    bit acked;
+    cut_address = cut_write ? IRQ_ENABLE : VERSION;
+    cut_enable = pulse_enable ^ 32'h6;
+    next_control = pulse_control ^ 32'h6;
+    cut_kind = "read of VERSION";
+    if (cut_write)
+      cut_kind = $sformatf("write of %08h to IRQ_ENABLE", cut_enable);
+    next_kind = "read";
+    if (next_write)
+      next_kind = "write";
+    if (mode == PULSE_IDLE)
+      what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after a reg_clk edge on an idle port",
+                       next_kind, width, offset);
+    else
+      what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after edge %0d of a %s, lowered at the fall",
+                       next_kind, width, offset, fall_edge, cut_kind);
+    what = $sformatf("%s, %0.3f ns clk", what, period_ns);
+    repeat (2) @(posedge reg_clk);
+    acks_before = acks_seen;
+    accesses_before = accesses_taken;
+    cut_before = address_accesses[cut_address];
+    control_before = address_accesses[CTRL];
+
+    // request before the pulse
+    @(posedge reg_clk);
+    if (mode != PULSE_IDLE) begin
+      if (cut_write) begin
+        raise_write(IRQ_ENABLE, cut_enable);
+      end else begin
+        reg_req <= 1;
+        reg_we <= 0;
+        reg_addr <= 6'(VERSION);
+        reg_wdata <= random_next();
+      end
+    end
+    repeat (fall_edge - 1) @(posedge reg_clk);
+
+    // pulse
+    #(offset);
+    acked = (mode != PULSE_IDLE) && (acks_this_request != 0);
+    accesses_at_fall = accesses_taken;
+    cut_at_fall = address_accesses[cut_address];
+    reg_rst_n = 0;
+    #0.002;
+    acks_at_fall = acks_seen;
+    if (reg_ack !== 1'b0)
+      report_error($sformatf("reg_ack is %b 2 ps after reg_rst_n fell: %s", reg_ack, what));
+    if (mode == PULSE_LOWERED) begin
+      host_drive_time = $realtime;
+      reg_req = 0;
+    end
+    #(width - 0.002);
+    if (reg_ack !== 1'b0)
+      report_error($sformatf("reg_ack is %b at the end of reg_rst_n: %s", reg_ack, what));
+    accesses_at_release = accesses_taken;
+    cut_at_release = address_accesses[cut_address];
+    reg_rst_n = 1;
+    if (design_watched && accesses_at_release - accesses_at_fall != cut_at_release - cut_at_fall)
+      report_error($sformatf("%0d accesses performed while reg_rst_n was low, %0d of them the request in progress: %s",
+                             accesses_at_release - accesses_at_fall, cut_at_release - cut_at_fall, what));
+
+    // request after the release
+    first_access(next_write, CTRL, next_control, what, value);
+    if (!next_write && value !== pulse_control)
+      report_error($sformatf("CTRL read %08h, expected %08h: %s", value, pulse_control, what));
+    pulse_requests++;
+    if (ack_edges > pulse_latency_worst[mode]) begin
+      pulse_latency_worst[mode] = ack_edges;
+      pulse_worst_case[mode] = what;
+    end
+    repeat (12) @(posedge reg_clk);
+
+    // services
+    // The request after the pulse is acknowledged once. A cut request is not acknowledged after the fall and is
+    // performed at most once.
+    if (acks_seen - acks_at_fall != 1)
+      report_error($sformatf("%0d acknowledges after reg_rst_n fell, expected 1: %s", acks_seen - acks_at_fall, what));
+    if (mode == PULSE_IDLE && acks_at_fall != acks_before)
+      report_error($sformatf("%0d acknowledges before reg_rst_n fell on an idle port: %s", acks_at_fall - acks_before,
+                             what));
+    cut_count = address_accesses[cut_address] - cut_before;
+    control_count = address_accesses[CTRL] - control_before;
+    if (design_watched) begin
+      if (mode == PULSE_IDLE && cut_count != 0)
+        report_error($sformatf("%0d accesses to address %0d with no request to it: %s", cut_count, cut_address, what));
+      if (mode == PULSE_LOWERED && cut_count > 1)
+        report_error($sformatf("%0d accesses for the %s cut by reg_rst_n, expected at most 1: %s", cut_count, cut_kind,
+                               what));
+      if (mode == PULSE_LOWERED && acked && cut_count != 1)
+        report_error($sformatf("%0d accesses for the %s acknowledged before reg_rst_n fell: %s", cut_count, cut_kind,
+                               what));
+      if (control_count != 1)
+        report_error($sformatf("%0d accesses to CTRL, expected 1: %s", control_count, what));
+      if (accesses_taken - accesses_before != cut_count + control_count)
+        report_error($sformatf("%0d accesses, %0d of them to address %0d or CTRL: %s", accesses_taken - accesses_before,
+                               cut_count + control_count, cut_address, what));
+    end
+
+    // whole or not at all
+    if (cut_write && mode != PULSE_IDLE) begin
+      reg_read(IRQ_ENABLE, value);
+      if (acked && value !== cut_enable)
+        report_error($sformatf("IRQ_ENABLE read %08h after its write of %08h was acknowledged: %s", value,
+                               cut_enable, what));
+      else if (value !== pulse_enable && value !== cut_enable)
+        report_error($sformatf("IRQ_ENABLE read %08h, expected %08h or %08h: %s", value, pulse_enable, cut_enable,
+                               what));
+      else if (design_watched && (value === cut_enable) != (cut_count != 0))
+        report_error($sformatf("IRQ_ENABLE read %08h with %0d accesses of its write: %s", value, cut_count, what));
+      pulse_enable = value;
+    end
+    if (next_write) begin
+      reg_read(CTRL, value);
+      if (value !== next_control)
+        report_error($sformatf("CTRL read %08h, expected %08h: %s", value, next_control, what));
+      pulse_control = value;
+    end
+  endtask
+
+  // Every pulse position and width, with the request before it raised one to six edges earlier
+  task automatic short_pulses();
+    int cases;
+    cases = $size(PULSE_WIDTHS) * $size(PULSE_OFFSETS) * (2 * PULSE_FALL_EDGES + 1);
+    cycle_budget += longint'(80.0 * cases * 2.0 * REG_HALF_PERIOD / period_ns);
+    pulse_requests = 0;
+    pulse_latency_worst = '{0, 0};
+    pulse_worst_case = '{"", ""};
+    reg_read(CTRL, pulse_control);
+    reg_read(IRQ_ENABLE, pulse_enable);
+    foreach (PULSE_WIDTHS[w])
+      foreach (PULSE_OFFSETS[k]) begin
+        request_over_pulse(PULSE_IDLE, 0, 1, PULSE_OFFSETS[k], PULSE_WIDTHS[w], k % 2);
+        for (int fall_edge = 1; fall_edge <= PULSE_FALL_EDGES; fall_edge++)
+          for (int cut_write = 1; cut_write >= 0; cut_write--)
+            request_over_pulse(PULSE_LOWERED, cut_write, fall_edge, PULSE_OFFSETS[k], PULSE_WIDTHS[w],
+                               (fall_edge + cut_write) % 2 == 0);
+      end
+    $display("reset release: clk %0.3f ns, %0d requests after reg_rst_n pulses of 10 to 30 ns, latest acknowledge at edge %0d with no request before, %0d with one lowered at the fall (bound %0d)",
+             period_ns, pulse_requests, pulse_latency_worst[PULSE_IDLE], pulse_latency_worst[PULSE_LOWERED],
+             release_latency_bound());
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_IDLE],
+             pulse_worst_case[PULSE_IDLE]);
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_LOWERED],
+             pulse_worst_case[PULSE_LOWERED]);
+  endtask
+
   task automatic reset_releases();
     release_latency_worst = 0;
     held_latency_worst = 0;
@@ -2113,6 +2298,9 @@ module dbf_tb;
     read_cut_by_core_reset();
     $display("reset release: clk %0.3f ns, %0d first accesses after a release, latest acknowledge at edge %0d (bound %0d), held requests served within %0d edges",
              period_ns, release_accesses, release_latency_worst, release_latency_bound(), held_latency_worst);
+
+    // short reg_rst_n pulses
+    short_pulses();
   endtask
 
   // reset release test
@@ -2273,7 +2461,9 @@ endmodule
 
 // next-state watch of one flip-flop
 // A change of its D input needs a rising clock edge or an active clear in the same time step. The verdict
-// waits 1 ps, so that either counts in whatever order the simulator ran them.
+// waits 1 ps, so that either counts in whatever order the simulator ran them. A change in the time step in
+// which the host drove the port between edges is the host's own, and the bench keeps that step apart from any
+// reset edge.
 module dbf_next_state_watch #(
   parameter int WIDTH = 1
 ) (
@@ -2301,7 +2491,7 @@ module dbf_next_state_watch #(
     cleared = (clear_n !== 1'b1);
     #0.001;
     if (dbf_tb.next_state_checks_on && !cleared && clear_n === 1'b1 && rise_time != change_time
-        && clear_time != change_time) begin
+        && clear_time != change_time && dbf_tb.host_drive_time != change_time) begin
       changes++;
       dbf_tb.next_state_changes++;
       if (changes <= 5)
@@ -2352,8 +2542,10 @@ module dbf_regs_next_state_check (
 
   // Accesses and restarts
   always @(posedge clk) begin
-    if (access === 1'b1)
+    if (access === 1'b1) begin
       dbf_tb.accesses_taken++;
+      dbf_tb.address_accesses[addr]++;
+    end
     if (restart === 1'b1)
       dbf_tb.restart_pulses++;
   end
