@@ -42,6 +42,7 @@ module dbf_tb;
   localparam int PULSE_FALL_EDGES = 6;
   localparam int PULSE_IDLE = 0;
   localparam int PULSE_LOWERED = 1;
+  localparam int PULSE_HELD = 2;
 
   localparam int CTRL = 0;
   localparam int STATUS = 1;
@@ -199,8 +200,8 @@ module dbf_tb;
   longint address_accesses [64] = '{default: 0};
   realtime host_drive_time = -1.0;
   int pulse_requests = 0;
-  int pulse_latency_worst [2] = '{0, 0};
-  string pulse_worst_case [2] = '{"", ""};
+  int pulse_latency_worst [3] = '{0, 0, 0};
+  string pulse_worst_case [3] = '{"", "", ""};
   logic [31:0] pulse_control = '0;
   logic [31:0] pulse_enable = '0;
 
@@ -2086,8 +2087,9 @@ module dbf_tb;
   // request over a short reg_rst_n pulse, then one in the first reg_clk cycle after the release
   // The host raises a write of IRQ_ENABLE or a read of VERSION at a reg_clk edge, and the pulse falls offset ns
   // after edge fall_edge, counting that one as the first. The host lowers that request 2 ps after the fall
-  // (PULSE_LOWERED), so that the next-state checkers can tell its change from the reset's; in PULSE_IDLE it
-  // raises none. After the release it raises a read or write of CTRL at the first reg_clk edge.
+  // (PULSE_LOWERED), so that the next-state checkers can tell its change from the reset's, or holds it over the
+  // pulse (PULSE_HELD); in PULSE_IDLE it raises none. After the release it raises a read or write of CTRL at the
+  // first reg_clk edge, or keeps the held request, whose edges then count from that edge.
   task automatic request_over_pulse(input int mode, input bit cut_write, input int fall_edge,
                                     input real offset, input real width, input bit next_write);
     string what;
@@ -2108,7 +2110,10 @@ module dbf_tb;
     longint cut_count;
     longint control_count;
     int cut_address;
+    int edges;
+    int waited;
     bit acked;
+    realtime first_time;
     cut_address = cut_write ? IRQ_ENABLE : VERSION;
     cut_enable = pulse_enable ^ 32'h6;
     next_control = pulse_control ^ 32'h6;
@@ -2121,9 +2126,12 @@ module dbf_tb;
     if (mode == PULSE_IDLE)
       what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after a reg_clk edge on an idle port",
                        next_kind, width, offset);
-    else
+    else if (mode == PULSE_LOWERED)
       what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after edge %0d of a %s, lowered at the fall",
                        next_kind, width, offset, fall_edge, cut_kind);
+    else
+      what = $sformatf("%s held over a %0.1f ns reg_rst_n %0.1f ns after its edge %0d", cut_kind, width, offset,
+                       fall_edge);
     what = $sformatf("%s, %0.3f ns clk", what, period_ns);
     repeat (2) @(posedge reg_clk);
     acks_before = acks_seen;
@@ -2169,20 +2177,49 @@ module dbf_tb;
       report_error($sformatf("%0d accesses performed while reg_rst_n was low, %0d of them the request in progress: %s",
                              accesses_at_release - accesses_at_fall, cut_at_release - cut_at_fall, what));
 
-    // request after the release
-    first_access(next_write, CTRL, next_control, what, value);
-    if (!next_write && value !== pulse_control)
-      report_error($sformatf("CTRL read %08h, expected %08h: %s", value, pulse_control, what));
+    // request after the release, or the held one served
+    if (mode == PULSE_HELD) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        if (waited == 0)
+          first_time = $realtime;
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("no reg_ack within %0d reg_clk cycles: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b1);
+      value = reg_rdata;
+      reg_req <= 0;
+      edges = edge_index(first_time, ack_rise_time);
+      if (edges > release_latency_bound())
+        report_error($sformatf("%s: reg_ack rose at edge %0d after the release, bound %0d at %0.3f ns clk", what, edges,
+                               release_latency_bound(), period_ns));
+      if (!cut_write && value !== VERSION_VALUE)
+        report_error($sformatf("VERSION read %08h: %s", value, what));
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b0);
+    end else begin
+      first_access(next_write, CTRL, next_control, what, value);
+      edges = ack_edges;
+      if (!next_write && value !== pulse_control)
+        report_error($sformatf("CTRL read %08h, expected %08h: %s", value, pulse_control, what));
+    end
     pulse_requests++;
-    if (ack_edges > pulse_latency_worst[mode]) begin
-      pulse_latency_worst[mode] = ack_edges;
+    if (edges > pulse_latency_worst[mode]) begin
+      pulse_latency_worst[mode] = edges;
       pulse_worst_case[mode] = what;
     end
     repeat (12) @(posedge reg_clk);
 
     // services
-    // The request after the pulse is acknowledged once. A cut request is not acknowledged after the fall and is
-    // performed at most once.
+    // The request after the pulse, or the held one, is acknowledged once. A cut request is not acknowledged after
+    // the fall and is performed at most once; a held one may be performed before the pulse and is served once
+    // after the release.
     if (acks_seen - acks_at_fall != 1)
       report_error($sformatf("%0d acknowledges after reg_rst_n fell, expected 1: %s", acks_seen - acks_at_fall, what));
     if (mode == PULSE_IDLE && acks_at_fall != acks_before)
@@ -2199,8 +2236,11 @@ module dbf_tb;
       if (mode == PULSE_LOWERED && acked && cut_count != 1)
         report_error($sformatf("%0d accesses for the %s acknowledged before reg_rst_n fell: %s", cut_count, cut_kind,
                                what));
-      if (control_count != 1)
-        report_error($sformatf("%0d accesses to CTRL, expected 1: %s", control_count, what));
+      if (mode == PULSE_HELD && (cut_count < 1 || cut_count > 2 || address_accesses[cut_address] == cut_at_release))
+        report_error($sformatf("%0d accesses for the held request, %0d after the release, expected 1 or 2 with 1 after: %s",
+                               cut_count, address_accesses[cut_address] - cut_at_release, what));
+      if (control_count != longint'(mode != PULSE_HELD))
+        report_error($sformatf("%0d accesses to CTRL, expected %0d: %s", control_count, mode != PULSE_HELD, what));
       if (accesses_taken - accesses_before != cut_count + control_count)
         report_error($sformatf("%0d accesses, %0d of them to address %0d or CTRL: %s", accesses_taken - accesses_before,
                                cut_count + control_count, cut_address, what));
@@ -2209,8 +2249,8 @@ module dbf_tb;
     // whole or not at all
     if (cut_write && mode != PULSE_IDLE) begin
       reg_read(IRQ_ENABLE, value);
-      if (acked && value !== cut_enable)
-        report_error($sformatf("IRQ_ENABLE read %08h after its write of %08h was acknowledged: %s", value,
+      if ((mode == PULSE_HELD || acked) && value !== cut_enable)
+        report_error($sformatf("IRQ_ENABLE read %08h after its write of %08h was held or acknowledged: %s", value,
                                cut_enable, what));
       else if (value !== pulse_enable && value !== cut_enable)
         report_error($sformatf("IRQ_ENABLE read %08h, expected %08h or %08h: %s", value, pulse_enable, cut_enable,
@@ -2219,7 +2259,7 @@ module dbf_tb;
         report_error($sformatf("IRQ_ENABLE read %08h with %0d accesses of its write: %s", value, cut_count, what));
       pulse_enable = value;
     end
-    if (next_write) begin
+    if (next_write && mode != PULSE_HELD) begin
       reg_read(CTRL, value);
       if (value !== next_control)
         report_error($sformatf("CTRL read %08h, expected %08h: %s", value, next_control, what));
@@ -2227,16 +2267,20 @@ module dbf_tb;
     end
   endtask
 
-  // Every pulse position and width, with the request before it raised one to six edges earlier
+  // Every pulse position and width, with the request before it raised one to six edges earlier. Held requests
+  // come last, so that a miss among them stops the run after the others.
   task automatic short_pulses();
     int cases;
-    cases = $size(PULSE_WIDTHS) * $size(PULSE_OFFSETS) * (2 * PULSE_FALL_EDGES + 1);
+    int held;
+    cases = $size(PULSE_WIDTHS) * $size(PULSE_OFFSETS) * (4 * PULSE_FALL_EDGES + 1);
     cycle_budget += longint'(80.0 * cases * 2.0 * REG_HALF_PERIOD / period_ns);
     pulse_requests = 0;
-    pulse_latency_worst = '{0, 0};
-    pulse_worst_case = '{"", ""};
+    pulse_latency_worst = '{0, 0, 0};
+    pulse_worst_case = '{"", "", ""};
     reg_read(CTRL, pulse_control);
     reg_read(IRQ_ENABLE, pulse_enable);
+
+    // request lowered at the fall, or none
     foreach (PULSE_WIDTHS[w])
       foreach (PULSE_OFFSETS[k]) begin
         request_over_pulse(PULSE_IDLE, 0, 1, PULSE_OFFSETS[k], PULSE_WIDTHS[w], k % 2);
@@ -2252,6 +2296,18 @@ module dbf_tb;
              pulse_worst_case[PULSE_IDLE]);
     $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_LOWERED],
              pulse_worst_case[PULSE_LOWERED]);
+
+    // request held over the pulse
+    held = pulse_requests;
+    foreach (PULSE_WIDTHS[w])
+      foreach (PULSE_OFFSETS[k])
+        for (int fall_edge = 1; fall_edge <= PULSE_FALL_EDGES; fall_edge++)
+          for (int cut_write = 1; cut_write >= 0; cut_write--)
+            request_over_pulse(PULSE_HELD, cut_write, fall_edge, PULSE_OFFSETS[k], PULSE_WIDTHS[w], 0);
+    $display("reset release: clk %0.3f ns, %0d requests held over reg_rst_n pulses of 10 to 30 ns, latest acknowledge at edge %0d after the release (bound %0d)",
+             period_ns, pulse_requests - held, pulse_latency_worst[PULSE_HELD], release_latency_bound());
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_HELD],
+             pulse_worst_case[PULSE_HELD]);
   endtask
 
   task automatic reset_releases();
