@@ -36,6 +36,14 @@ module dbf_tb;
   localparam int LONG_RESET_CYCLES = 16;
   localparam int LONG_RESET_HOLDS [2] = '{1, 4};
 
+  // short reg_rst_n pulses, in ns from a reg_clk edge; some lie between two edges and some span one
+  localparam real PULSE_OFFSETS [8] = '{0.5, 5.0, 12.0, 18.5, 24.0, 28.0, 33.0, 36.5};
+  localparam real PULSE_WIDTHS [3] = '{10.0, 20.0, 30.0};
+  localparam int PULSE_FALL_EDGES = 6;
+  localparam int PULSE_IDLE = 0;
+  localparam int PULSE_LOWERED = 1;
+  localparam int PULSE_HELD = 2;
+
   localparam int CTRL = 0;
   localparam int STATUS = 1;
   localparam int IRQ_ENABLE = 2;
@@ -189,6 +197,13 @@ module dbf_tb;
   int held_latency_worst = 0;
   int release_accesses = 0;
   string flight_outcomes = "";
+  longint address_accesses [64] = '{default: 0};
+  realtime host_drive_time = -1.0;
+  int pulse_requests = 0;
+  int pulse_latency_worst [3] = '{0, 0, 0};
+  string pulse_worst_case [3] = '{"", "", ""};
+  logic [31:0] pulse_control = '0;
+  logic [31:0] pulse_enable = '0;
 
   // random numbers
   logic [31:0] random_state = 32'h2545F491;
@@ -2069,6 +2084,232 @@ module dbf_tb;
     end
   endtask
 
+  // request over a short reg_rst_n pulse, then one in the first reg_clk cycle after the release
+  // The host raises a write of IRQ_ENABLE or a read of VERSION at a reg_clk edge, and the pulse falls offset ns
+  // after edge fall_edge, counting that one as the first. The host lowers that request 2 ps after the fall
+  // (PULSE_LOWERED), so that the next-state checkers can tell its change from the reset's, or holds it over the
+  // pulse (PULSE_HELD); in PULSE_IDLE it raises none. After the release it raises a read or write of CTRL at the
+  // first reg_clk edge, or keeps the held request, whose edges then count from that edge.
+  task automatic request_over_pulse(input int mode, input bit cut_write, input int fall_edge,
+                                    input real offset, input real width, input bit next_write);
+    string what;
+    string cut_kind;
+    string next_kind;
+    logic [31:0] cut_enable;
+    logic [31:0] next_control;
+    logic [31:0] value;
+    longint acks_before;
+    longint acks_at_fall;
+    longint accesses_before;
+    longint accesses_at_fall;
+    longint accesses_at_release;
+    longint cut_before;
+    longint cut_at_fall;
+    longint cut_at_release;
+    longint control_before;
+    longint cut_count;
+    longint control_count;
+    int cut_address;
+    int edges;
+    int waited;
+    bit acked;
+    realtime first_time;
+    cut_address = cut_write ? IRQ_ENABLE : VERSION;
+    cut_enable = pulse_enable ^ 32'h6;
+    next_control = pulse_control ^ 32'h6;
+    cut_kind = "read of VERSION";
+    if (cut_write)
+      cut_kind = $sformatf("write of %08h to IRQ_ENABLE", cut_enable);
+    next_kind = "read";
+    if (next_write)
+      next_kind = "write";
+    if (mode == PULSE_IDLE)
+      what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after a reg_clk edge on an idle port",
+                       next_kind, width, offset);
+    else if (mode == PULSE_LOWERED)
+      what = $sformatf("%s of CTRL after a %0.1f ns reg_rst_n %0.1f ns after edge %0d of a %s, lowered at the fall",
+                       next_kind, width, offset, fall_edge, cut_kind);
+    else
+      what = $sformatf("%s held over a %0.1f ns reg_rst_n %0.1f ns after its edge %0d", cut_kind, width, offset,
+                       fall_edge);
+    what = $sformatf("%s, %0.3f ns clk", what, period_ns);
+    repeat (2) @(posedge reg_clk);
+    acks_before = acks_seen;
+    accesses_before = accesses_taken;
+    cut_before = address_accesses[cut_address];
+    control_before = address_accesses[CTRL];
+
+    // request before the pulse
+    @(posedge reg_clk);
+    if (mode != PULSE_IDLE) begin
+      if (cut_write) begin
+        raise_write(IRQ_ENABLE, cut_enable);
+      end else begin
+        reg_req <= 1;
+        reg_we <= 0;
+        reg_addr <= 6'(VERSION);
+        reg_wdata <= random_next();
+      end
+    end
+    repeat (fall_edge - 1) @(posedge reg_clk);
+
+    // pulse
+    #(offset);
+    acked = (mode != PULSE_IDLE) && (acks_this_request != 0);
+    accesses_at_fall = accesses_taken;
+    cut_at_fall = address_accesses[cut_address];
+    reg_rst_n = 0;
+    #0.002;
+    acks_at_fall = acks_seen;
+    if (reg_ack !== 1'b0)
+      report_error($sformatf("reg_ack is %b 2 ps after reg_rst_n fell: %s", reg_ack, what));
+    if (mode == PULSE_LOWERED) begin
+      host_drive_time = $realtime;
+      reg_req = 0;
+    end
+    #(width - 0.002);
+    if (reg_ack !== 1'b0)
+      report_error($sformatf("reg_ack is %b at the end of reg_rst_n: %s", reg_ack, what));
+    accesses_at_release = accesses_taken;
+    cut_at_release = address_accesses[cut_address];
+    reg_rst_n = 1;
+    if (design_watched && accesses_at_release - accesses_at_fall != cut_at_release - cut_at_fall)
+      report_error($sformatf("%0d accesses performed while reg_rst_n was low, %0d of them the request in progress: %s",
+                             accesses_at_release - accesses_at_fall, cut_at_release - cut_at_fall, what));
+
+    // request after the release, or the held one served
+    if (mode == PULSE_HELD) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        if (waited == 0)
+          first_time = $realtime;
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("no reg_ack within %0d reg_clk cycles: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b1);
+      value = reg_rdata;
+      reg_req <= 0;
+      edges = edge_index(first_time, ack_rise_time);
+      if (edges > release_latency_bound())
+        report_error($sformatf("%s: reg_ack rose at edge %0d after the release, bound %0d at %0.3f ns clk", what, edges,
+                               release_latency_bound(), period_ns));
+      if (!cut_write && value !== VERSION_VALUE)
+        report_error($sformatf("VERSION read %08h: %s", value, what));
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          finish_fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell: %s", REG_TIMEOUT, what));
+      end while (reg_ack !== 1'b0);
+    end else begin
+      first_access(next_write, CTRL, next_control, what, value);
+      edges = ack_edges;
+      if (!next_write && value !== pulse_control)
+        report_error($sformatf("CTRL read %08h, expected %08h: %s", value, pulse_control, what));
+    end
+    pulse_requests++;
+    if (edges > pulse_latency_worst[mode]) begin
+      pulse_latency_worst[mode] = edges;
+      pulse_worst_case[mode] = what;
+    end
+    repeat (12) @(posedge reg_clk);
+
+    // services
+    // The request after the pulse, or the held one, is acknowledged once. A cut request is not acknowledged after
+    // the fall and is performed at most once; a held one may be performed before the pulse and is served once
+    // after the release.
+    if (acks_seen - acks_at_fall != 1)
+      report_error($sformatf("%0d acknowledges after reg_rst_n fell, expected 1: %s", acks_seen - acks_at_fall, what));
+    if (mode == PULSE_IDLE && acks_at_fall != acks_before)
+      report_error($sformatf("%0d acknowledges before reg_rst_n fell on an idle port: %s", acks_at_fall - acks_before,
+                             what));
+    cut_count = address_accesses[cut_address] - cut_before;
+    control_count = address_accesses[CTRL] - control_before;
+    if (design_watched) begin
+      if (mode == PULSE_IDLE && cut_count != 0)
+        report_error($sformatf("%0d accesses to address %0d with no request to it: %s", cut_count, cut_address, what));
+      if (mode == PULSE_LOWERED && cut_count > 1)
+        report_error($sformatf("%0d accesses for the %s cut by reg_rst_n, expected at most 1: %s", cut_count, cut_kind,
+                               what));
+      if (mode == PULSE_LOWERED && acked && cut_count != 1)
+        report_error($sformatf("%0d accesses for the %s acknowledged before reg_rst_n fell: %s", cut_count, cut_kind,
+                               what));
+      if (mode == PULSE_HELD && (cut_count < 1 || cut_count > 2 || address_accesses[cut_address] == cut_at_release))
+        report_error($sformatf("%0d accesses for the held request, %0d after the release, expected 1 or 2 with 1 after: %s",
+                               cut_count, address_accesses[cut_address] - cut_at_release, what));
+      if (control_count != longint'(mode != PULSE_HELD))
+        report_error($sformatf("%0d accesses to CTRL, expected %0d: %s", control_count, mode != PULSE_HELD, what));
+      if (accesses_taken - accesses_before != cut_count + control_count)
+        report_error($sformatf("%0d accesses, %0d of them to address %0d or CTRL: %s", accesses_taken - accesses_before,
+                               cut_count + control_count, cut_address, what));
+    end
+
+    // whole or not at all
+    if (cut_write && mode != PULSE_IDLE) begin
+      reg_read(IRQ_ENABLE, value);
+      if ((mode == PULSE_HELD || acked) && value !== cut_enable)
+        report_error($sformatf("IRQ_ENABLE read %08h after its write of %08h was held or acknowledged: %s", value,
+                               cut_enable, what));
+      else if (value !== pulse_enable && value !== cut_enable)
+        report_error($sformatf("IRQ_ENABLE read %08h, expected %08h or %08h: %s", value, pulse_enable, cut_enable,
+                               what));
+      else if (design_watched && (value === cut_enable) != (cut_count != 0))
+        report_error($sformatf("IRQ_ENABLE read %08h with %0d accesses of its write: %s", value, cut_count, what));
+      pulse_enable = value;
+    end
+    if (next_write && mode != PULSE_HELD) begin
+      reg_read(CTRL, value);
+      if (value !== next_control)
+        report_error($sformatf("CTRL read %08h, expected %08h: %s", value, next_control, what));
+      pulse_control = value;
+    end
+  endtask
+
+  // Every pulse position and width, with the request before it raised one to six edges earlier. Held requests
+  // come last, so that a miss among them stops the run after the others.
+  task automatic short_pulses();
+    int cases;
+    int held;
+    cases = $size(PULSE_WIDTHS) * $size(PULSE_OFFSETS) * (4 * PULSE_FALL_EDGES + 1);
+    cycle_budget += longint'(80.0 * cases * 2.0 * REG_HALF_PERIOD / period_ns);
+    pulse_requests = 0;
+    pulse_latency_worst = '{0, 0, 0};
+    pulse_worst_case = '{"", "", ""};
+    reg_read(CTRL, pulse_control);
+    reg_read(IRQ_ENABLE, pulse_enable);
+
+    // request lowered at the fall, or none
+    foreach (PULSE_WIDTHS[w])
+      foreach (PULSE_OFFSETS[k]) begin
+        request_over_pulse(PULSE_IDLE, 0, 1, PULSE_OFFSETS[k], PULSE_WIDTHS[w], k % 2);
+        for (int fall_edge = 1; fall_edge <= PULSE_FALL_EDGES; fall_edge++)
+          for (int cut_write = 1; cut_write >= 0; cut_write--)
+            request_over_pulse(PULSE_LOWERED, cut_write, fall_edge, PULSE_OFFSETS[k], PULSE_WIDTHS[w],
+                               (fall_edge + cut_write) % 2 == 0);
+      end
+    $display("reset release: clk %0.3f ns, %0d requests after reg_rst_n pulses of 10 to 30 ns, latest acknowledge at edge %0d with no request before, %0d with one lowered at the fall (bound %0d)",
+             period_ns, pulse_requests, pulse_latency_worst[PULSE_IDLE], pulse_latency_worst[PULSE_LOWERED],
+             release_latency_bound());
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_IDLE],
+             pulse_worst_case[PULSE_IDLE]);
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_LOWERED],
+             pulse_worst_case[PULSE_LOWERED]);
+
+    // request held over the pulse
+    held = pulse_requests;
+    foreach (PULSE_WIDTHS[w])
+      foreach (PULSE_OFFSETS[k])
+        for (int fall_edge = 1; fall_edge <= PULSE_FALL_EDGES; fall_edge++)
+          for (int cut_write = 1; cut_write >= 0; cut_write--)
+            request_over_pulse(PULSE_HELD, cut_write, fall_edge, PULSE_OFFSETS[k], PULSE_WIDTHS[w], 0);
+    $display("reset release: clk %0.3f ns, %0d requests held over reg_rst_n pulses of 10 to 30 ns, latest acknowledge at edge %0d after the release (bound %0d)",
+             period_ns, pulse_requests - held, pulse_latency_worst[PULSE_HELD], release_latency_bound());
+    $display("reset release: clk %0.3f ns, latest at edge %0d: %s", period_ns, pulse_latency_worst[PULSE_HELD],
+             pulse_worst_case[PULSE_HELD]);
+  endtask
+
   task automatic reset_releases();
     release_latency_worst = 0;
     held_latency_worst = 0;
@@ -2113,6 +2354,9 @@ module dbf_tb;
     read_cut_by_core_reset();
     $display("reset release: clk %0.3f ns, %0d first accesses after a release, latest acknowledge at edge %0d (bound %0d), held requests served within %0d edges",
              period_ns, release_accesses, release_latency_worst, release_latency_bound(), held_latency_worst);
+
+    // short reg_rst_n pulses
+    short_pulses();
   endtask
 
   // reset release test
@@ -2273,7 +2517,9 @@ endmodule
 
 // next-state watch of one flip-flop
 // A change of its D input needs a rising clock edge or an active clear in the same time step. The verdict
-// waits 1 ps, so that either counts in whatever order the simulator ran them.
+// waits 1 ps, so that either counts in whatever order the simulator ran them. A change in the time step in
+// which the host drove the port between edges is the host's own, and the bench keeps that step apart from any
+// reset edge.
 module dbf_next_state_watch #(
   parameter int WIDTH = 1
 ) (
@@ -2301,7 +2547,7 @@ module dbf_next_state_watch #(
     cleared = (clear_n !== 1'b1);
     #0.001;
     if (dbf_tb.next_state_checks_on && !cleared && clear_n === 1'b1 && rise_time != change_time
-        && clear_time != change_time) begin
+        && clear_time != change_time && dbf_tb.host_drive_time != change_time) begin
       changes++;
       dbf_tb.next_state_changes++;
       if (changes <= 5)
@@ -2352,8 +2598,10 @@ module dbf_regs_next_state_check (
 
   // Accesses and restarts
   always @(posedge clk) begin
-    if (access === 1'b1)
+    if (access === 1'b1) begin
       dbf_tb.accesses_taken++;
+      dbf_tb.address_accesses[addr]++;
+    end
     if (restart === 1'b1)
       dbf_tb.restart_pulses++;
   end
@@ -2379,6 +2627,7 @@ module dbf_regport_next_state_check (
   input logic [31:0]      reg_wdata,
   input logic [1:0]       done_seen,
   input logic             slot,
+  input logic             loaded,
   input logic [1:0]       request,
   input logic [1:0]       go,
   input logic [1:0]       abandoned,
@@ -2439,7 +2688,8 @@ module dbf_regport_next_state_check (
   assign current_next = load ? slot : current;
   assign acked_next = (acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked;
   assign reg_hold_fall = reg_hold_last_n && !reg_hold_n;
-  assign dropped_next = (dropped | (abandoned_next & ~abandoned)) & ~({1'b0, load} << slot);
+  assign dropped_next = (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current)))
+                        & ~({1'b0, load} << slot);
 
   always_comb begin
     held_we_next = held_we;
@@ -2455,13 +2705,14 @@ module dbf_regport_next_state_check (
       abandoned_next[s] = abandoned[s];
       if ((load && slot == 1'(s)) || finish[s])
         abandoned_next[s] = 1'b0;
-      else if (request[s] && current == 1'(s) && (!reg_req || reg_hold_fall))
+      else if (request[s] && current == 1'(s) && (!reg_req || (reg_hold_fall && !loaded)))
         abandoned_next[s] = 1'b1;
       go_next[s] = request_next[s] && (go[s] || (current_next == 1'(s) && reg_req && !abandoned_next[s]));
     end
   end
 
   dbf_next_state_watch u_slot (.clock(reg_clk), .clear_n(core_reset_n), .next(load ? !slot : slot));
+  dbf_next_state_watch u_loaded (.clock(reg_clk), .clear_n(core_reset_n), .next(load));
   dbf_next_state_watch #(.WIDTH(2)) u_request (.clock(reg_clk), .clear_n(core_reset_n), .next(request_next));
   dbf_next_state_watch #(.WIDTH(2)) u_abandoned (.clock(reg_clk), .clear_n(core_reset_n), .next(abandoned_next));
   dbf_next_state_watch #(.WIDTH(2)) u_dropped (.clock(reg_clk), .clear_n(core_reset_n), .next(dropped_next));
@@ -2518,9 +2769,9 @@ bind dbf_regport dbf_regport_next_state_check u_next_state_check (
   .reg_clk(reg_clk), .clk(clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .core_reset_n(core_reset_n),
   .ack_reset_n(ack_reset_n), .rst_n_sync(rst_n_sync), .reg_open(reg_open), .reg_hold_n(reg_hold_n),
   .reg_hold_last_n(reg_hold_last_n), .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr),
-  .reg_wdata(reg_wdata), .done_seen(done_seen), .slot(slot), .request(request), .go(go), .abandoned(abandoned),
-  .dropped(dropped), .acked(acked), .reg_ack(reg_ack), .held_we(held_we), .held_addr(held_addr),
-  .held_wdata(held_wdata), .rdata(rdata), .reg_rdata(reg_rdata), .core_reset(core_reset),
+  .reg_wdata(reg_wdata), .done_seen(done_seen), .slot(slot), .loaded(loaded), .request(request), .go(go),
+  .abandoned(abandoned), .dropped(dropped), .acked(acked), .reg_ack(reg_ack), .held_we(held_we),
+  .held_addr(held_addr), .held_wdata(held_wdata), .rdata(rdata), .reg_rdata(reg_rdata), .core_reset(core_reset),
   .request_seen(request_seen), .go_seen(go_seen), .drop_seen(drop_seen), .request_taken(request_taken),
   .done_level(done_level), .clear_level(clear_level), .turn(turn), .done_slot(done_slot), .done(done),
   .core_reset_clear(core_reset_clear)
