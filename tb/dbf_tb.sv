@@ -2688,7 +2688,8 @@ module dbf_regport_next_state_check (
   assign current_next = load ? slot : current;
   assign acked_next = (acknowledge || !reg_req || !reg_hold_n) ? acknowledge : acked;
   assign reg_hold_fall = reg_hold_last_n && !reg_hold_n;
-  assign dropped_next = (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current)))
+  assign dropped_next = (dropped | (abandoned_next & ~abandoned) | (finish & ~({1'b0, acknowledge} << current))
+                         | ({2{reg_hold_fall}} & ~request & done_seen))
                         & ~({1'b0, load} << slot);
 
   always_comb begin
@@ -2756,7 +2757,7 @@ module dbf_regport_next_state_check (
     dbf_tb.cycle_aimed_at = finish[current];
 endmodule
 
-// Checkers bound only where NEXT_STATE_CHECK is defined, in a run of the simulator or of Verilator by hand:
+// Checkers bound only where NEXT_STATE_CHECK is defined, in a run of the simulator by hand:
 // the sign-off's bench must not reach inside the design, and a netlist has neither module.
 `ifdef NEXT_STATE_CHECK
 bind dbf_regs dbf_regs_next_state_check u_next_state_check (
