@@ -1,7 +1,7 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
-@@ -42,6 +42,10 @@
+@@ -52,6 +52,10 @@
    localparam int PAIR_COUNT = 3;
    localparam int VERSION = 4;
    localparam logic [31:0] VERSION_VALUE = 32'h0DBF0100;
@@ -12,7 +12,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
    // ports
    logic clk;
-@@ -195,6 +199,16 @@
+@@ -205,6 +209,16 @@
    int ack_edges = 0;
    realtime request_time = 0.0;
    realtime ack_rise_time = 0.0;
@@ -29,7 +29,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
    // reset crossing monitors
    bit design_watched = 0;
-@@ -513,6 +527,7 @@
+@@ -530,6 +544,7 @@
              finish_fail($sformatf("case %s: stream of core %0d holds a header of core %0d", case_name,
                                    link_core, in_data[1:0]));
            credit_held[link_core] = 0;
@@ -37,7 +37,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
          end
          if (first_in_cycle < 0)
            first_in_cycle = cycle;
-@@ -521,6 +536,7 @@
+@@ -538,6 +553,7 @@
          beats_sent++;
          if (link_count == PAIR_BEATS) begin
            pair_end_cycle = cycle;
@@ -45,7 +45,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
            slot_pair[link_core] = next_beat[link_core] / PAIR_BEATS - 1;
            link_busy = 0;
            link_count = 0;
-@@ -599,12 +615,26 @@
+@@ -616,12 +632,26 @@
                               out_pic, component_name(component), out_x, out_y));
    endfunction
  
@@ -72,7 +72,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      if (!case_loaded) begin
        report_error($sformatf("egress block (pic %0d comp %0d x %0d y %0d) while no picture is expected",
                               out_pic, out_comp, out_x, out_y));
-@@ -733,8 +763,10 @@
+@@ -750,8 +780,10 @@
    end
  
    // register port handshake
@@ -84,7 +84,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
    // A request held through either reset is acknowledged again after the release, so it counts as new.
    always @(negedge reg_rst_n or negedge rst_n) begin
-@@ -755,6 +787,8 @@
+@@ -772,6 +804,8 @@
        if (acks_this_request != 0)
          report_error($sformatf("request to address %0d acknowledged a second time", reg_addr));
        acks_this_request++;
@@ -93,7 +93,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      end
    end
  
-@@ -1277,6 +1311,205 @@
+@@ -1294,6 +1328,205 @@
      reg_write(CTRL, control);
      reg_expect(CTRL, '1, control, "CTRL restored");
      reg_expect(PAIR_COUNT, '1, 32'(case_pairs), "PAIR_COUNT at the end");
@@ -299,7 +299,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    endtask
  
    task automatic run_reg_reset();
-@@ -1428,6 +1661,9 @@
+@@ -1445,6 +1678,9 @@
      expect_irq(0, "CORE_RESET cleared");
      start_traffic();
  
@@ -309,7 +309,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      // rst_n in mid-pair
      wait ((case_blocks >= 40 && link_busy && link_count >= 8 && link_count <= 40) || words_pending == 0);
      if (words_pending == 0)
-@@ -1899,6 +2135,28 @@
+@@ -1916,6 +2152,28 @@
        end
    endtask
  
@@ -338,7 +338,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    // reset crossing test
    // The host drives the port only at reg_clk edges here, so that the checkers see the design's own changes.
    task automatic run_reset_crossing();
-@@ -1913,6 +2171,7 @@
+@@ -1930,6 +2188,7 @@
      $display("reset crossing: clk %0.3f ns", period_ns);
      cut_writes(0);
      cut_writes(1);
@@ -346,7 +346,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
      // reference rate
      period_ns = REFERENCE_PERIOD;
-@@ -1920,6 +2179,7 @@
+@@ -1937,6 +2196,7 @@
      $display("reset crossing: clk %0.3f ns", period_ns);
      cut_writes(0);
      cut_writes(1);
@@ -354,7 +354,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      $display("reset crossing: %0d writes cut, %0d accesses taken, %0d restart pulses, %0d next-state changes between edges",
               crossing_cuts, accesses_taken, restart_pulses, crossing_changes);
      next_state_checks_on = 0;
-@@ -2485,18 +2745,22 @@
+@@ -2803,18 +3063,22 @@
    input logic [1:0]  cores,
    input logic        restart,
    input logic [2:1]  irq_enable,
@@ -378,7 +378,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    assign cores_change = ctrl_write && idle && wdata[2:1] != cores;
  
    dbf_next_state_watch u_enable (.clock(clk), .clear_n(rst_n), .next(ctrl_write ? wdata[0] : enable));
-@@ -2508,6 +2772,8 @@
+@@ -2826,6 +3090,8 @@
      .clock(clk), .clear_n(rst_n), .next(access ? (we && addr == 6'd1 && wdata[1]) : core_reset_clear));
    dbf_next_state_watch u_done (.clock(clk), .clear_n(rst_n), .next(access));
    dbf_next_state_watch #(.WIDTH(32)) u_rdata (.clock(clk), .clear_n(rst_n), .next(access ? read_value : rdata));
@@ -387,7 +387,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
  
    // Accesses and restarts
    always @(posedge clk) begin
-@@ -2670,7 +2936,7 @@
+@@ -2994,7 +3260,7 @@
  bind dbf_regs dbf_regs_next_state_check u_next_state_check (
    .clk(clk), .rst_n(rst_n), .access(access), .we(we), .addr(addr), .wdata(wdata), .read_value(read_value),
    .rdata(rdata), .idle(idle), .enable(enable), .cores(cores), .restart(restart), .irq_enable(irq_enable),

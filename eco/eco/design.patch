@@ -175,7 +175,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -483,6 +483,11 @@
+@@ -491,6 +491,11 @@
  are sampled in ``clk`` only after the slot's synchronized go level, so they
  need no synchronizer of their own.
  
@@ -187,7 +187,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  SRAM timing budgets
  -------------------
  
-@@ -662,13 +667,66 @@
+@@ -670,13 +675,66 @@
  because the lag flags are registered and the pick runs in every cycle in
  which the scheduler's start register is free.
  
@@ -524,11 +524,10 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
  
    // Skid buffer
    assign accept = in_valid && in_ready;
-@@ -144,6 +163,66 @@
-       end
+@@ -145,6 +164,66 @@
      end
    end
-+
+ 
 +  // Row-order check
 +  // It runs in the cycle after header beat 0 has been written, on registers alone, so nothing is
 +  // added to the paths of the header beat. A pair has an even number of beats and write_slot
@@ -588,9 +587,10 @@ diff --git a/rtl/dbf_ingress.sv b/rtl/dbf_ingress.sv
 +      end
 +    end
 +  end
- 
++
    // Credits
    always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
 --- a/rtl/dbf_regport.sv
 +++ b/rtl/dbf_regport.sv
@@ -602,7 +602,7 @@ diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
    input  logic        core_reset_clear,
    output logic        core_reset_status
  );
-@@ -62,6 +63,7 @@
+@@ -63,6 +64,7 @@
    logic [1:0][2:0] held_wdata;
    logic       core_reset;
    logic       irq_enable_seen;
@@ -610,7 +610,7 @@ diff --git a/rtl/dbf_regport.sv b/rtl/dbf_regport.sv
    logic [1:0] request_seen;
    logic [1:0] go_seen;
    logic [1:0] drop_seen;
-@@ -225,11 +227,19 @@
+@@ -235,11 +237,19 @@
      .q(irq_enable_seen)
    );
  

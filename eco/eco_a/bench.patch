@@ -10,7 +10,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    localparam int ERROR_LIMIT = 25;
    localparam int STALL_LIMIT = 20000;
    localparam int REG_TIMEOUT = 64;
-@@ -148,6 +150,27 @@
+@@ -158,6 +160,27 @@
    longint pair_end_cycle = -1;
    longint credit_cycle [4] = '{-1, -1, -1, -1};
  
@@ -38,7 +38,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    // egress model
    int out_mode = 0;
    int out_ready_percent = 100;
-@@ -361,6 +384,30 @@
+@@ -378,6 +401,30 @@
        finish_fail($sformatf("case %s: %0d beats for %0d pairs", name, total_beats, case_pairs));
      case_words = base;
  
@@ -69,7 +69,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      // expected pictures
      lines = need_lines({folder, "expect.hex"}, MAX_WORDS);
      if (lines != case_words)
-@@ -402,7 +449,7 @@
+@@ -419,7 +466,7 @@
      for (int k = 0; k < 4; k++) begin
        int c;
        c = (last_core + 1 + k) % 4;
@@ -78,7 +78,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
          eligible[count] = c;
          count++;
        end
-@@ -420,6 +467,7 @@
+@@ -437,6 +484,7 @@
        credit_held[c] = 0;
        credit_seen[c] = 0;
        credit_last[c] = 0;
@@ -86,7 +86,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      end
    endfunction
  
-@@ -428,6 +476,7 @@
+@@ -445,6 +493,7 @@
        in_valid <= 0;
        in_data <= '0;
        clear_link();
@@ -94,7 +94,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
      end else begin
  
        // credit returns
-@@ -442,6 +491,15 @@
+@@ -459,6 +508,15 @@
            credit_held[c] = 1;
            credit_seen[c] = 1;
            credit_cycle[c] = cycle;
@@ -110,7 +110,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
          end else if (in_credit[c] !== 1'b0) begin
            report_error($sformatf("in_credit[%0d] is unknown", c));
          end
-@@ -463,6 +521,7 @@
+@@ -480,6 +538,7 @@
          beats_sent++;
          if (link_count == PAIR_BEATS) begin
            pair_end_cycle = cycle;
@@ -118,7 +118,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
            link_busy = 0;
            link_count = 0;
          end
-@@ -607,6 +666,12 @@
+@@ -624,6 +683,12 @@
        end
        if (out_valid === 1'b1 && out_ready) begin
          check_block();
@@ -131,7 +131,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
          last_out_cycle = cycle;
          last_progress_cycle = cycle;
        end
-@@ -931,6 +996,172 @@
+@@ -948,6 +1013,172 @@
      finish_case(case_pairs);
    endtask
  
@@ -304,7 +304,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
    task automatic run_workload();
      longint span;
      load_case("workload");
-@@ -2100,14 +2331,14 @@
+@@ -2416,14 +2647,14 @@
        "cores2": begin
          in_gap_percent = 20;
          random_arbiter = 1;
@@ -321,7 +321,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
        end
        "boundary": begin
          out_mode = 1;
-@@ -2117,7 +2348,7 @@
+@@ -2433,7 +2664,7 @@
        "backpressure": begin
          out_mode = 2;
          random_arbiter = 1;
@@ -330,7 +330,7 @@ diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
        end
        "core_reset": begin
          in_gap_percent = 10;
-@@ -2152,7 +2383,7 @@
+@@ -2468,7 +2699,7 @@
          out_mode = 1;
          out_ready_percent = 70;
          random_arbiter = 1;

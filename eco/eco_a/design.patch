@@ -74,7 +74,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Clocks, resets and modes
  ------------------------
-@@ -642,6 +648,20 @@
+@@ -650,6 +656,20 @@
  each core's arrival position (row and column), the scheduler keeps the
  leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
  
