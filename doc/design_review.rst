@@ -25,7 +25,7 @@ S1 to S4 from a second review of the plan against the requirements.
      - A read whose acknowledge is in flight when ``rst_n`` falls completes with a reset value, and a write in that window is acknowledged but lost. ``reg_rst_n`` can also clear a request that the ``clk`` side has already half seen.
      - serious
      - ``rst_n`` is synchronized into ``reg_clk`` and clears both sides of the handshake at once, ``reg_rdata`` and the held fields included. ``reg_rst_n`` clears only the go levels and ``reg_ack`` at once and never reaches ``clk``; ``clk`` performs a request only after its go level, so nothing raised while either reset is low is performed, and a request in flight is performed once or not at all, without an acknowledge, in a slot of its own. A request still held at the later release is served once.
-     - ``core_reset``, ``reg_reset`` (access in the first cycle after each reset), ``reset_crossing`` with ``make reset-crossing``
+     - ``core_reset``, ``reg_reset`` (access in the first cycle after each reset), ``reset_crossing`` and ``reset_release`` (releases, and ``reg_rst_n`` pulses at eight points of the cycle) with ``make reset-crossing``
    * - R3
      - ``rst_n`` in mid-traffic frees every slot without returning credits and leaves a core in the middle of a pair, whose next beat is then parsed as a header.
      - serious

@@ -473,7 +473,10 @@ first. A request that the host lowers before ``reg_ack``, and one in progress
 at a ``reg_rst_n`` pulse, is abandoned. Whatever ``clk`` does with it, the
 next request loads into the other slot without waiting for its done level.
 The same holds for a request whose done level returns without an
-acknowledge, because the host has lowered it or ``reg_hold_n`` is low. Only
+acknowledge, because the host has lowered it or ``reg_hold_n`` is low, and
+for a slot that has finished but still has its done level up when
+``reg_hold_n`` falls, since the pulse may have held its ``reg_ack`` low. A
+request that the host holds over the pulse then loads again at once. Only
 one request is in progress at a time, so a request that is acknowledged still
 waits for the previous done level to clear, as the interface gives. A performed CORE_RESET clear returns with its slot's done level
 (``clear_level``), since the other slot's access can follow before
@@ -708,8 +711,12 @@ and lowers them before the release; releases both resets in either order, 0
 to 3 cycles apart, with requests raised just before (and lowered) and just
 after the later release, and with one held over it; measures the first
 access after each reset alone and after a pulse that cuts a write in flight;
-raises and lowers two requests near the end of a long ``reg_rst_n``; and cuts
-a read with ``rst_n`` just before its acknowledge. Nothing raised during a
+raises and lowers two requests near the end of a long ``reg_rst_n``; cuts
+a read with ``rst_n`` just before its acknowledge; and applies ``reg_rst_n``
+pulses of 10, 20 and 30 ns at eight points of the ``reg_clk`` cycle, after a
+read or write raised one to six edges earlier that the host lowers at the
+fall or holds over the pulse, or with no request, then raises a request at
+the first edge after the release. Nothing raised during a
 reset may take effect, a held request must take effect once, and the first
 access after a release must be acknowledged by the seventh edge at 135 MHz
 and the eleventh at the reference rate.
@@ -726,9 +733,9 @@ synchronizer stage, each against the clear that the RTL gives it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 05b5882, the last change under ``rtl/``, which
-gave the register port its go levels and two slots (Clocks, resets and
-modes). The
+The RTL is frozen at commit ba38631, the last change under ``rtl/``, which
+with commit eac7f0d keeps the first request after a short ``reg_rst_n`` pulse
+within the release bound (Clocks, resets and modes). The
 first routed layout and its sign-off run (runs/route-1.rst, runs/signoff-1.rst)
 called for no RTL change: their misses were mended in the layout, the scan
 stitch and the sign-off configuration, except the netlist's size, which needs
