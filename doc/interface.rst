@@ -535,7 +535,9 @@ of either reset, or of the later of the two, is acknowledged at most two
 ``reg_clk`` edges later than from an idle port: by the seventh edge with
 ``clk`` at 135 MHz and by the eleventh at the reference rate, counting the
 edge at which it is raised as the first. This holds with a request in
-progress at a ``reg_rst_n`` pulse too.
+progress at a ``reg_rst_n`` pulse too, and a request that the host holds over
+the pulse is acknowledged by the same edges, counting the first ``reg_clk``
+edge after the release as the first.
 
 Where requests meet
 -------------------
