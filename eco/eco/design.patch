@@ -134,7 +134,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  the egress are lost. While ``rst_n`` is low ``in_ready``, ``out_valid`` and
  ``reg_ack`` are low, a ``reg_ack`` that was high falls, ``reg_rdata`` is 0,
  and no request is performed. A register request that the host still holds
-@@ -559,8 +643,8 @@
+@@ -561,8 +645,8 @@
       - the slot's last block read and a new header from core ``c``
       - cannot meet: the core has no credit until the read has happened and ``in_credit[c]`` has pulsed
     * - STATUS bit
@@ -145,7 +145,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - STATUS or PAIR_COUNT
       - a read and an update in the same cycle
       - the read returns the old or the new value; either is correct
-@@ -593,3 +677,8 @@
+@@ -595,3 +679,8 @@
  pairs in flight finish, so pairs that were already waiting in their slots
  when it was cleared become free together. They start one after another, the
  lowest row first, once ENABLE is set again.

@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -570,3 +570,26 @@
+@@ -572,3 +572,26 @@
     * - Credit return and header
       - a credit pulse for one core and a header from another
       - independent
