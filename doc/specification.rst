@@ -377,10 +377,12 @@ cycles. Its ``reference_clock`` run drives ``clk`` at 37.2 ns, so that the
 phase to ``reg_clk`` walks through the run.
 
 In shift mode both clock ports carry the tester's 25 MHz shift clock and are
-timed together; the ``reg_clk`` flip-flops sit at the tail of chain 4 between
-two lockup latches. Their clock arrives about 2 ns before the core clock's
-mean, so the second latch lets ``scan_out[4]`` change only at the falling
-edge; without it the output missed its hold in shift mode by 1.8 ns, and
+timed together; the ``reg_clk`` flip-flops sit at the tail of one chain
+between two lockup latches. The scan stitch puts them on the chain whose strip
+of the die holds their mean position, so which chain that is follows the
+placement (chain 0 in release 1.5's layout). Their clock arrives about 2 ns
+before the core clock's mean, so the second latch lets that chain's
+``scan_out`` change only at the falling edge; without it the output missed its hold in shift mode by 1.8 ns, and
 delay cells that mended that broke the same path's functional budget
 (runs/signoff-1.rst). A tester strobes the chain outputs in the second half
 of the shift cycle. The scan ports have these budgets, counted like the others

@@ -57,10 +57,10 @@ reason = "read data and a slot's CORE_RESET clear are held in clk until the slot
 # The scan chain's tail in functional mode
 [[crossing]]
 scheme = "static"
-from = ["scan_lockup_4_out"]
+from = ["scan_lockup_*_out"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries the tail of chain 4, through its closing lockup latch, only in shift mode; in functional mode nothing reads it"
+reason = "scan_out carries the tail of the chain that holds the reg_clk flops, through its closing lockup latch, only in shift mode; in functional mode nothing reads it"
 
 [[crossing]]
 scheme = "reset"
@@ -72,7 +72,7 @@ reason = "each reset asserts asynchronously and is released by a two-flop reset 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch in front of the reg_clk flops at the tail of scan chain 4 (specification, Clocks, resets and modes)"
+reason = "the lockup latches in front of and behind the reg_clk flops at the tail of one scan chain (specification, Clocks, resets and modes)"
 
 [[allow]]
 what = "unread_input"
