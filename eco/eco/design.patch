@@ -175,7 +175,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
     * - Register port
       - ``dbf_regport``
       - four-phase handshake on ``reg_clk``, synchronizers, CORE_RESET
-@@ -494,6 +494,11 @@
+@@ -496,6 +496,11 @@
  are sampled in ``clk`` only after the slot's synchronized go level, so they
  need no synchronizer of their own.
  
@@ -187,7 +187,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  SRAM timing budgets
  -------------------
  
-@@ -673,13 +678,66 @@
+@@ -675,13 +680,66 @@
  because the lag flags are registered and the pick runs in every cycle in
  which the scheduler's start register is free.
  

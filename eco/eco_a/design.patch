@@ -74,7 +74,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Clocks, resets and modes
  ------------------------
-@@ -653,6 +659,20 @@
+@@ -655,6 +661,20 @@
  each core's arrival position (row and column), the scheduler keeps the
  leading-core pointer, and STATUS and IRQ_ENABLE reserve the ROW_ERR bits.
  
