@@ -10,7 +10,7 @@ clock, reset, time and test it. Measured figures name the run record in
 ``runs/`` that they come from, and positions, lengths and layers are read
 from the views that ``make views`` writes from the final database.
 
-The base revision is signed off (SIGNOFF PASS in release-6, README,
+The base revision is signed off (SIGNOFF PASS in release-7, README,
 Status). The revision with both late changes is not: sign-off passes every
 check but change B's cell count. The items in the table at the end apply
 to every view handed over.
@@ -64,13 +64,13 @@ the chip add up.
      - Share of the 3% limit left to the chip
      - Run
    * - VDD
-     - 1.00 mV (0.084%)
+     - 0.96 mV (0.080%)
      - 2.92% (35.0 mV at 1.20 V)
-     - release-6 (ir)
+     - release-7 (ir)
    * - VSS
-     - 1.40 mV (0.117%)
-     - 2.88% (34.6 mV at 1.20 V)
-     - release-6 (ir)
+     - 1.10 mV (0.091%)
+     - 2.91% (34.9 mV at 1.20 V)
+     - release-7 (ir)
 
 The block's figure was measured on the final layout of the base revision,
 fed over all 29 strap pins of each net with ideal supplies and no package
@@ -145,15 +145,14 @@ insertion delay of each tree at each corner is given in the timing models
 and the chip's tree must allow for it on the registers that talk to the
 block. The specification's limits are 3.0 ns of insertion and 0.6 ns of
 skew at every corner. On the base's final layout the ``clk`` tree measures
-2.462 ns of insertion and 0.248 ns of skew at the slow corner, 1.587 and
-0.170 ns at the typical one and 1.089 and 0.127 ns at the fast one, each
-with its corner's parasitics (release-6, own clock report); with both
-late changes it measures 2.463 and 0.248 ns, 1.587 and 0.167 ns, and 1.089
-and 0.125 ns. The mean
-arrival at the port registers is 2.337 ns at the slow corner. In shift
+2.507 ns of insertion and 0.261 ns of skew at the slow corner, 1.613 and
+0.157 ns at the typical one and 1.112 and 0.117 ns at the fast one, each
+with its corner's parasitics (release-7, own clock report); with both
+late changes it measures 2.507 and 0.261 ns, 1.613 and 0.156 ns, and 1.112 and 0.117 ns. The mean
+arrival at the port registers is 2.360 ns at the slow corner. In shift
 mode, where both pins see the same edge, the ``reg_clk`` flip-flops are
-clocked about 1.9 ns before the core clock's mean arrival (0.437 against
-2.337 ns at the slow corner, release-6, sign-off's port skew).
+clocked about 1.6 ns before the core clock's mean arrival (0.769 against
+2.360 ns at the slow corner, release-7, sign-off's port skew).
 
 Resets
 ------
@@ -259,7 +258,7 @@ In shift mode the functional ports keep the budgets above. ``rst_n`` and
 synchronizers in functional mode and by one shift cycle in shift mode, and
 have no hold relation to either clock. ``test_mode`` is static. On the
 final layout of each revision sign-off passed setup and hold in both modes
-at every corner, the chain outputs included (release-6).
+at every corner, the chain outputs included (release-7).
 
 Scan
 ----
@@ -274,25 +273,26 @@ placement, with no inversion along any chain. Each chain runs from
    * - Chains
      - Flip-flops each
      - Lockup latches
-   * - 0 to 3
+   * - 0
+     - 2,426 (2,345 on ``clk``, then 81 on ``reg_clk``)
+     - two: ahead of the ``reg_clk`` flip-flops and at the tail
+   * - 1 to 4
      - 2,426
      - none
-   * - 4
-     - 2,425 (2,345 on ``clk``, then 80 on ``reg_clk``)
-     - two: ahead of the ``reg_clk`` flip-flops and at the tail
    * - 5 to 7
      - 2,425
      - none
 
-That is 19,404 scan flip-flops in all. With both late changes chain 1 has
-2,452 and chain 4 has 2,429 (2,347 and 82), 19,434 in all. The
+That is 19,405 scan flip-flops in all. With both late changes chain 0 has 2,430 (the change's two register-block flip-flops on ``clk`` and its two interrupt synchronizer flip-flops on ``reg_clk`` added) and chain 1 has 2,452, 19,435 in all. The
 lengths were traced by
 ``scripts/scan_chains.tcl`` in the netlist that ``make views`` writes from
 the final database, and the routed netlist of each revision shifts through
-all eight chains in simulation (runs/release-6.rst). Latches hold no shift cycle of their own, so
+all eight chains in simulation (runs/release-7.rst). Latches hold no shift cycle of their own, so
 every chain needs as many shift clocks as it has flip-flops.
 
-The latch at the tail of chain 4 lets ``scan_out[4]`` change only at the
+The scan stitch puts the ``reg_clk`` flip-flops on the chain whose strip
+holds their mean position, chain 0 in this layout. The latch at its tail
+lets ``scan_out[0]`` change only at the
 falling edge of the shift clock, because the ``reg_clk`` flip-flops are
 clocked early. The tester must strobe every chain output in the second half
 of the shift cycle.
@@ -318,10 +318,10 @@ port, so the abstract and the pin positions stay the same.
      - What it does
      - State
    * - A
-     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 23 cells and removes 7.
+     - When two or more cores are ready, the scheduler starts the pair with the lowest pair row instead of picking round-robin. This keeps the leading row from stalling and changes the latency of a pair. It adds 5 cells and removes 2.
      - waits for the customer's approval of the latency change
    * - B
-     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 333 cells and moves 4, over the limit of 250 (release-6), among them 30 flip-flops: 26 of the ingress in chain 1, and in chain 4 two of the register block and the interrupt's two-flop synchronizer.
+     - STATUS.ROW_ERR (bit 2, write 1 to clear) becomes a sticky bit, set when a core delivers a pair that is not its expected next row, and IRQ_ENABLE bit 2 lets it raise ``reg_irq``. In the base revision it reads 0. Its logic is joined to the frozen netlist and adds 283 cells and moves none, over the limit of 250 (release-7), among them 30 flip-flops: 26 of the ingress in chain 1, and in chain 0 two of the register block and the interrupt's two-flop synchronizer.
      - waits for the core team's sign-off of the header
 
 ``make views`` builds the views of the base revision and of the revision
@@ -377,17 +377,17 @@ Open items and limits
      - State
      - Run
    * - Change B's size
-     - 333 cells added and 4 moved, against 250 for a late change (268 on release 1.1's base)
-     - release-6
+     - 283 cells added and none moved, against 250 for a late change (268 on release 1.1's base)
+     - release-7
    * - Sign-off verdicts
      - SIGNOFF PASS for the base revision; SIGNOFF OPEN for the revision with both changes, every check passed but change B's size
-     - release-6
+     - release-7
    * - DRC
      - clean without the kit's extra rules, which a release run leaves out above 10,000 cells; the density rules were not checked
-     - release-6
+     - release-7
    * - Static IR drop
      - with ideal supplies on every strap pin and no package model
-     - release-6
+     - release-7
    * - Scan capture
      - Only shift is constrained and simulated. Capture timing and test patterns are not part of this hand-off.
      - 

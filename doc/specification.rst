@@ -559,7 +559,7 @@ cells was corrected from the first synthesis (111,680 cells without buffers
 and ties at four filter lines, runs/synth-1.rst) to about 112,000, and the
 cell limit is twice that, 224,000. The line stores, the block store and the
 egress FIFO are flip-flops, which is what makes the netlist that large. The
-routed design fills 46.6% of the core outside the macros (runs/release-6.rst):
+routed design fills 46.2% of the core outside the macros (runs/release-7.rst):
 scan, the clock tree, hold cells and repair buffers add to the synthesized
 area, and runs/area-1.rst counts them by kind. Utilization is measured by the floorplan check as
 standard-cell area over the core area outside the macros; the band between

@@ -281,6 +281,33 @@ record below that names its commit.
      - +0.045 (sign-off)
      - 0
      - DRC and LVS clean, 0 routing violations
+   * - `route-5 <route-5.rst>`_ runs r1 to r5
+     - base on the mended register port: adjustments, macro extension and the fallback full route without slack weights (commit 9d96505)
+     - 
+     - 
+     - -0.124 at global route (r5)
+     - 
+     - 
+     - 1, 1, 1, 35, then 0
+     - 0 violations (r2 by hand, r5)
+   * - `release-7 <release-7.rst>`_ base
+     - ``make signoff`` on commit 876935f from a plain, empty build folder: SIGNOFF PASS
+     - 112,328 logic cells
+     - 2,367,812 (46.2%)
+     - +0.203 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
+   * - `release-7 <release-7.rst>`_ both changes
+     - the same run: SIGNOFF OPEN (change B's cell count)
+     - 283 added and none moved by change B (5 added, 2 removed by change A)
+     - 2,372,439 (46.3%)
+     - +0.203 (sign-off, slow)
+     - 0
+     - +0.014 (sign-off)
+     - 0
+     - DRC and LVS clean, 0 routing violations
 
 Records of runs that checked function, equivalence or the decks rather than
 a layout: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
