@@ -9,8 +9,8 @@ both late changes. It started at 23:30 UTC on 2026-12-23 and ended after
 10,411 s (174 minutes). A CI run (``.ci/run`` with an empty HOME,
 on a fresh clone of commit c7f8307, whose sources differ from 876935f in the
 crossing entry below, in documents and in the patches' line numbers) ended
-"ci: 11 passed, 0 failed"; a second one on the head after this record is
-in the closing commit's message.
+"ci: 11 passed, 0 failed"; a second one, on commit 1686b25, which adds this
+record, ended "ci: 11 passed, 0 failed" after 711 s.
 
 Since release 1.4 the register port keeps a request loaded at the edge
 before ``reg_hold_n`` falls, which was loaded after the fall of
